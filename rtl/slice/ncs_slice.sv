@@ -29,7 +29,120 @@ module ncs_slice
   output logic [SCORE_W-1:0]      score_data
 );
 
+  logic                            smp_valid_q;
+  logic                            smp_first_q;
+  logic                            smp_last_q;
+  logic [63:0]                     ref_data_q;
+  logic [7:0]                      ref_addr_q;
+  logic [3:0]                      ref_we_q;
+  logic                            ref_sel_q;
+  logic [1:0][3:0][1:0][7:0]       dist_x;
+  logic [1:0][3:0][1:0][9:0]       dist_x3;
+  logic [3:0][63:0]                lane_word;
+  logic                            lane_load;
+  logic [63:0]                     late_word;
+  logic                            late_load;
+  logic [4:1]                      first_stage;
+  logic [5:1]                      last_stage;
+  logic [LANES-1:0][1:0][3:0][1:0][7:0] lane_x;
+  logic [LANES-1:0][1:0][3:0][1:0][9:0] lane_x3;
+  logic [LANES-1:0][3:0][ACC_W-1:0] lane_acc;
+
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
+
+  // Input and distribution registers
+  ncs_slice_input u_input (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .smp_data    (smp_data),
+    .smp_valid   (smp_valid),
+    .smp_first   (smp_first),
+    .smp_last    (smp_last),
+    .ref_data    (ref_data),
+    .ref_addr    (ref_addr),
+    .ref_we      (ref_we),
+    .ref_sel     (ref_sel),
+    .smp_valid_q (smp_valid_q),
+    .smp_first_q (smp_first_q),
+    .smp_last_q  (smp_last_q),
+    .ref_data_q  (ref_data_q),
+    .ref_addr_q  (ref_addr_q),
+    .ref_we_q    (ref_we_q),
+    .ref_sel_q   (ref_sel_q),
+    .dist_x      (dist_x),
+    .dist_x3     (dist_x3)
+  );
+
+  // Reference macros
+  ncs_slice_refstore u_refstore (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .smp_valid_q (smp_valid_q),
+    .smp_first_q (smp_first_q),
+    .smp_last_q  (smp_last_q),
+    .ref_data_q  (ref_data_q),
+    .ref_addr_q  (ref_addr_q),
+    .ref_we_q    (ref_we_q),
+    .ref_sel_q   (ref_sel_q),
+    .lane_word   (lane_word),
+    .lane_load   (lane_load),
+    .late_word   (late_word),
+    .late_load   (late_load)
+  );
+
+  // Carry first and last from the input stage to the accumulators
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_stage <= '0;
+      last_stage  <= '0;
+    end else begin
+      first_stage <= {first_stage[3:1], smp_valid_q & smp_first_q};
+      last_stage  <= {last_stage[4:1], smp_valid_q & smp_last_q};
+    end
+  end
+
+  // Lanes
+  // Lane 4 takes its samples from lane 3 a cycle later, since its first word
+  // shares macro 0 with lane 0 and is read a cycle after it.
+  for (genvar j = 0; j < LANES; j++) begin : g_lane
+    if (j < 4) begin : g_direct
+      ncs_lane u_lane (
+        .clk           (clk),
+        .sample_x      (dist_x),
+        .sample_x3     (dist_x3),
+        .lane_x        (lane_x[j]),
+        .lane_x3       (lane_x3[j]),
+        .ref_word      (lane_word[j]),
+        .ref_load      (lane_load),
+        .product_first (first_stage[3]),
+        .acc           (lane_acc[j])
+      );
+    end else begin : g_late
+      ncs_lane u_lane (
+        .clk           (clk),
+        .sample_x      (lane_x[3]),
+        .sample_x3     (lane_x3[3]),
+        .lane_x        (lane_x[j]),
+        .lane_x3       (lane_x3[j]),
+        .ref_word      (late_word),
+        .ref_load      (late_load),
+        .product_first (first_stage[4]),
+        .acc           (lane_acc[j])
+      );
+    end
+  end
+
+  // Squarer and score output
+  ncs_slice_score u_score (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .acc         (lane_acc),
+    .lanes_done  (last_stage[4]),
+    .late_done   (last_stage[5]),
+    .score_valid (score_valid),
+    .score_lane  (score_lane),
+    .score_data  (score_data)
+  );
 
 endmodule

@@ -1,0 +1,31 @@
+{
+  "top": "ncs_top",
+  "files": ["rtl/pkg/ncs_pkg.sv", "rtl/common/*.sv", "rtl/slice/*.sv", "rtl/feed/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "fe_clk", "period_ns": 4.069, "target_ns": 4.069},
+    {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "fe_rst_n", "active": "low", "sync": false},
+    {"port": "cfg_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "ncs_tb",
+    "files": ["tb/*.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ncs_model.py",
+  "macros": ["fakeram_256x64", "ncs_feed", "ncs_slice"],
+  "platform": "asap7",
+  "flow": {"config": "flow/ncs_top/config.mk", "sdc": ["constraints/ncs_top_func.sdc"]},
+  "goal": {"figure": "bench_cycles_per_lag", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

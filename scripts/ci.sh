@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+set -u
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+cores=${CI_CORES:-8}
+passed=0
+failed=0
+failures=()
+
+# Run one named step and count it
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# Accept only a sign-off verdict that is not FAIL or ERROR
+verdict() {
+  local log=$1
+  shift
+  signoff "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' && [ "$status" -eq 0 ]
+}
+
+mkdir -p build/ci
+
+step model python3 -m unittest discover -s model -v
+step lock signoff lock
+
+for level in ncs_slice ncs_feed ncs_top; do
+  step "$level-function" verdict build/ci/$level-function.log run signoff/$level.toml -j "$cores" \
+    --only lock,design,bench --out build/ci/$level-function
+done
+
+if [ -f Makefile ] && grep -q '^ci-place:' Makefile; then
+  step slice-place make ci-place NUM_CORES="$cores"
+else
+  step slice-place false
+fi
+
+if [ -f Makefile ] && grep -q '^ci-early:' Makefile; then
+  step early make ci-early NUM_CORES="$cores"
+else
+  step early false
+fi
+
+if [ -f Makefile ] && grep -q '^ci-floorplan:' Makefile; then
+  step floorplan-targets make ci-floorplan
+else
+  step floorplan-targets false
+fi
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

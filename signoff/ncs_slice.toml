@@ -1,0 +1,25 @@
+include = "signoff/ncs_slice.limits.toml"
+design = "designs/ncs_slice.json"
+
+[files]
+synth = "build/flow/ncs_slice/results/asap7/ncs_slice/base/1_synth.v"
+odb = "build/flow/ncs_slice/results/asap7/ncs_slice/base/6_final.odb"
+gds = "build/flow/ncs_slice/results/asap7/ncs_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ncs_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ncs_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/model/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
