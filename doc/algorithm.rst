@@ -207,8 +207,8 @@ for the SSS and 896 for the CRS:
      - 11
 
 T is the rms value of one output component rounded to a multiple of 128. The
-unscaled IDFT gives a mean |x|\ :sup:`2` equal to the sum of |X|\ :sup:`2`
-over the bins, so one component has an rms of 256 x sqrt(31) = 1,425 for the
+unscaled IDFT gives a mean output power equal to the summed power of the
+input bins, so one component has an rms of 256 x sqrt(31) = 1,425 for the
 62 SSS bins and 256 x sqrt(6) x sqrt(2) = 887 for the twelve CRS bins. A
 threshold near one rms value is close to the best for a two-bit quantizer of a
 Gaussian-like signal with levels 1 and 3.

@@ -151,8 +151,9 @@ any reset of the sample path the counter is invalid, and beats are not
 captured until the next beat with ``s_axis_tuser`` high. You may leave
 ``s_axis_tvalid`` low on any cycle, since only accepted beats count.
 
-Outside resets ``s_axis_tready`` is high. The core drains the FIFO at one entry
-per ``clk`` cycle, four times the fastest beat rate, so the FIFO never fills.
+``s_axis_tready`` also guards the space in the FIFO. The core drains one entry
+per ``clk`` cycle, four times the fastest beat rate, so in practice the port
+stops only around resets.
 
 
 Command
@@ -204,9 +205,8 @@ A command is accepted at a rising edge of ``clk`` at which ``cmd_valid`` and
      - lag range of the configuration, at least ``lag_lo``
      - last lag of the sweep
 
-The lag range of each configuration is the specification's table under "Lag
-ranges and window offsets" (274 to 769 for FDD with normal cyclic prefix, for
-example).
+The lag range of each configuration is given in the specification's table
+under "Lag ranges and window offsets".
 
 Occurrence A is the SSS occurrence that belongs to the commanded PSS position,
 and occurrence B is the one 19,200 samples later, positions taken modulo

@@ -1,0 +1,183 @@
+Uddevalla-NCS design review
+===========================
+
+The plan was reviewed before design work, with only the requirements and the
+plan as input. Concrete cases were worked through it from three sides:
+ordinary operation, limits, errors and mode changes, and budgets. Each finding
+below has a failing case, and the plan was fixed before the RTL was written.
+The "covered by" column names the bench or flow run that must show the fix.
+Runs that do not exist yet are marked as planned.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - CRS was correlated at the SSS lag, so it read the SSS symbol, which
+       carries no CRS (FDD with normal CP has the SSS in symbol 5 and port 0
+       CRS in symbols 0 and 4). Every confirmed flag would be 0, and with the
+       CRS symbol 137 branch samples before the SSS some lags put it outside
+       the branch.
+     - high
+     - CRS is confirmed on the nearest CRS symbol at the SSS lag plus a
+       tabulated offset, for FDD and TDD with both cyclic prefixes, with
+       c_init from that symbol. The window is placed so that this symbol and
+       the SSS fit over the whole lag window, and the lag window is limited to
+       what fits.
+     - planned: bench runs that confirm a real cell in each of the four
+       configurations at both ends of the lag window, and a cell outside the
+       window that is not confirmed
+   * - R2
+     - The sorter kept eight (group, timing, lag) entries and allowed repeats.
+       One lag step keeps about 81% of the peak power, so a strong cell took
+       five of the eight places and a third cell 4 dB down was dropped.
+     - high
+     - One entry per cell-ID group, replaced only by a better sum for that
+       group, with its lag and frame timing.
+     - planned: bench run with two strong cells and a third 6 dB down, all
+       three reported once each
+   * - R3
+     - One reset alone corrupted a crossing. ``fe_rst_n`` alone moved the
+       FIFO write pointer, so the core read 11 stale beats and every capture
+       was 11 samples off until the next ``s_axis_tuser``. ``rst_n`` alone lost
+       the ring toggle state, so core copies and ring read-back disagreed.
+     - high
+     - Each reset reaches the far side of every crossing it touches, and both
+       sides are held in reset while either reset is active. The sample
+       counter is invalid until the next ``s_axis_tuser``. The core reloads
+       the ring registers after its reset. Every reset is at least 40 ns long.
+     - planned: bench runs with each reset alone in mid-traffic and all
+       together, at 40 ns, in each cycle of a FIFO and a ring transfer, from a
+       random start, with an access in the first cycle after release
+   * - R4
+     - All passes of one occurrence need 33 words when the lag is off a word
+       boundary, so 21 passes need 693 reads in 672 cycles. The plan read the
+       extra word from the other occurrence's banks, which hold other
+       samples.
+     - medium
+     - The first word of each occurrence is read once while the other
+       occurrence is correlated and held for all of its passes. One lead-in
+       cycle before a sweep lies outside the measured interval.
+     - planned: workload run at lags off a word boundary printing
+       ``cycles_per_lag`` of at most 1,344, with every result compared with
+       the model
+   * - R5
+     - The result fields (tag, cell ID, timing, 10-bit lag, 25-bit pair score,
+       24-bit CRS score, flags) need at least 71 bits on a 64-bit port.
+     - medium
+     - Each cell takes two beats, an identity beat and a score beat, at full
+       width.
+     - the result tables of the interface specification, which fill 64 bits
+       per beat. Planned: bench checks of both beats against the model.
+   * - R6
+     - ``LANES`` other than 4 broke the plan. Five lanes had no fifth macro and
+       no fifth write enable, and a fifth enable made the write bus 81 bits.
+       Three lanes miss the 1,344-cycle target, yet a size rule could pick it.
+     - medium
+     - The write bus selects macros, not lanes, and stays 80 bits. A fifth
+       lane's words are spread over the four macros. ``LANES`` is 4 or 5,
+       whichever brings the slice nearer 20,000 cells.
+     - planned: trial synthesis record of the slice cells at each lane count
+       tried, and the bench at the chosen ``LANES``
+   * - R7
+     - Skipping regeneration when the PSS identity is unchanged trusted stale
+       stores. After a core reset during a generation, or after scan shift,
+       the stores hold mixed or random words.
+     - medium
+     - A references-valid flag gates the skip. A core reset, ``test_mode``
+       and the start of a generation clear it, and the end of a generation
+       sets it.
+     - planned: bench run with a core reset during an SSS generation followed
+       by a candidate with the same PSS identity
+   * - R8
+     - Out-of-range command fields deadlocked or misread. A position above
+       38,399 was never reached, so two such commands held both capture sets
+       and ``cmd_ready`` stayed low. A lag above 769 read the other branch.
+     - medium
+     - Field ranges are stated, positions are taken modulo 38,400, and an
+       out-of-range command gets one flagged result and holds no set.
+     - planned: bench run with each field out of range, each followed by a
+       good command that completes
+   * - R9
+     - The SRAM view has one corner, so its 50 ps hold applies at FF, where a
+       flip-flop's clock to output is about 30 ps. With 10 ps of uncertainty
+       about 1,850 SRAM input pins were 25 to 30 ps short, which means several
+       thousand hold buffers.
+     - low
+     - SRAM clock pins are scheduled about 40 ps early, and SRAM timing is
+       marked as an estimate.
+     - planned: post-CTS hold report at FF for each level, with the hold
+       buffers on SRAM pins counted in the run record
+   * - R10
+     - The top grid had M6, M8 and M9 straps but no M7, so M8 reached M6 only
+       where straps happened to overlap, and the top's own cells had no path
+       to the mesh.
+     - low
+     - M7 straps in the gaps between the reserved bands, and M1, M2 and M5 in
+       the top's own area.
+     - planned: sign-off grid and IR checks at the top, and the floorplan
+       check that no M7 shape lies in a reserved band
+
+The review also recomputed, and found sound, the 128-bit and 80-bit bus
+widths, the reference capacity of 21 hypotheses of eight words per lane,
+1,344 cycles per lag at four lanes, the bank size of 1,024 samples, the
+20-bit accumulator (largest sum 98,304), the five-stage sample path, the
+score-store order between lags, the 25 macros, the outline of about
+392 x 192 um, the channel track counts, the slice pin counts and the IR split
+adding to 3%.
+
+A second review, of the interface and reset rules written after the first,
+found three more cases.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``fe_rst_n`` during a capture. The rules did not say what became of a
+       half-written window. After the reset the counter restarts at the next
+       ``s_axis_tuser``, so the rest of the window would be written from other
+       positions and reported complete, and the candidate's scores would come
+       from a window that never existed on air.
+     - high
+     - A capture in progress is discarded but its request is kept. Both
+       windows of the set are captured again once the counter is valid and
+       reaches them, and the top sees only the later ``cap_done``. A set whose
+       windows were both complete before the reset is not affected.
+     - planned: bench run with ``fe_rst_n`` during a capture, giving the
+       model's results for that candidate
+   * - S2
+     - Occurrence A was not tied to the command. Taking the first window to
+       pass on the counter as A, a command accepted after its A window had
+       passed captured B first and called it A, so the frame timing came out
+       inverted and CRS was checked in the wrong slot.
+     - high
+     - Occurrence A is the SSS occurrence of the commanded PSS position and B
+       is 19,200 samples later. Whichever passes first on the counter is
+       captured first, and the frame timing is always reported relative to A.
+     - planned: bench run with a command accepted after its A window has
+       passed, so that B is captured first
+   * - S3
+     - A core reset reset the FIFO read side and the capture control while
+       the front-end side still showed ``s_axis_tready`` high for the cycles
+       of its synchroniser. Beats were accepted with no logic to take them,
+       against the rule that no port accepts a transfer while the logic
+       behind it is in reset.
+     - medium
+     - The feed synchronises its core reset into ``fe_clk`` and lowers
+       ``s_axis_tready`` first. An acknowledge returns to ``clk``, and only
+       then is the core side of the capture path reset. Release is immediate
+       on the core side and follows the synchroniser on the ``fe_clk`` side.
+     - planned: bench runs with ``rst_n`` in mid-traffic and in each cycle of
+       a FIFO transfer, checking that ``s_axis_tready`` is low while the
+       feed is in reset and that later results match the model

@@ -1,0 +1,228 @@
+Uddevalla-NCS integration notes
+===============================
+
+Uddevalla-NCS is delivered as one hardened block, ``ncs_top``, with its feed
+partition and four correlator slices already placed inside it. It sits between
+the modem's front end, which delivers antenna samples on the west edge, and
+the modem's DSP, which sends commands, takes results and reaches the registers
+over the ring on the south edge. This note lists what the chip needs to
+connect, time and power the block. Items marked planned are not built yet.
+
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Frequency
+     - Edge
+     - Relation
+   * - ``clk``
+     - 1.0 GHz
+     - south
+     - asynchronous to the others
+   * - ``fe_clk``
+     - 245.76 MHz
+     - west
+     - asynchronous to the others, same domain as the sample stream
+   * - ``cfg_clk``
+     - 100 MHz
+     - south
+     - asynchronous to the others, same domain as the ring
+
+The three resets ``rst_n``, ``fe_rst_n`` and ``cfg_rst_n`` are active low and
+may be asserted and released at any time, in any order, with no timing
+relation to the clocks. Each must be held low for at least 40 ns. Every
+flip-flop in the block has a synchronous reset, so a reset acts only while
+the clocks it reaches are running:
+
+* ``rst_n`` needs ``clk``, ``fe_clk`` and ``cfg_clk``,
+* ``fe_rst_n`` needs ``fe_clk`` and ``clk``,
+* ``cfg_rst_n`` needs ``cfg_clk`` and ``clk``.
+
+Keep these clocks running for the whole 40 ns. What each reset does alone and
+together, and when each port goes quiet and recovers, is given in the
+`specification <specification.rst>`_ and the
+`interface specification <interface.rst>`_.
+
+In ``shift`` mode all three clocks run at 10 ns (100 MHz) with ``scan_en`` and
+``test_mode`` at 1. In functional mode hold both at 0.
+
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - west
+     - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser``,
+       ``s_axis_tready``, ``fe_clk``, ``fe_rst_n``
+   * - south
+     - ``cmd_valid``, ``cmd_data``, ``cmd_ready``, ``res_valid``,
+       ``res_data``, ``res_ready``, ``ring_in``, ``ring_out``, ``clk``,
+       ``rst_n``, ``cfg_clk``, ``cfg_rst_n``
+   * - east
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+
+The exact pin positions and layers are those of the block's LEF (planned).
+
+
+Port timing budgets
+-------------------
+
+The budgets give the delay outside the block, as seen from the block's pins,
+with the clock at the pin as reference. The block meets its side of each
+budget at SS and FF with 30 ps setup and 10 ps hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 15 15 30
+
+   * - Ports
+     - Clock
+     - Input delay (max)
+     - Output delay (max)
+     - Left inside the block (``func``)
+   * - ``s_axis_*``
+     - ``fe_clk``
+     - 1.8 ns
+     - 1.8 ns
+     - 2.269 ns less uncertainty
+   * - ``cmd_*``, ``res_*``
+     - ``clk``
+     - 400 ps
+     - 450 ps
+     - 600 ps in, 550 ps out, less uncertainty
+   * - ``ring_in``, ``ring_out``
+     - ``cfg_clk``
+     - 4.5 ns
+     - 4.5 ns
+     - 5.5 ns less uncertainty
+   * - every other port, and every port in ``shift``
+     - its clock
+     - 40% of the period
+     - 40% of the period
+     - 60% of the period
+
+Minimum input and output delays are 0. Every input is assumed to be driven by
+``BUFx4_ASAP7_75t_L`` and every output to carry 10 fF. ``s_axis_tready``,
+``cmd_ready`` and ``res_ready`` are the reverse handshakes of their
+interfaces and take the budget of their own direction. The budgets of the
+partitions inside the block are derived in `budgets.rst <budgets.rst>`_ and
+do not concern the chip.
+
+
+Routing and the reserved M7 bands
+---------------------------------
+
+The block routes signals on M1 to M7 and power on M1, M2, M5 to M9. One third
+of the M7 tracks are left for the chip's own routing across the block, as
+vertical bands 8 um wide on a 24 um pitch over the whole height of the die,
+with a 16 um gap between bands. The first band starts at the block's west
+edge, so band n covers x = 24n to 24n + 8 um. No shape of the block, power
+vias included, lies in a band, and you may route through the bands on M7
+without checking the block's own shapes. The block's M7 straps and signals
+use the gaps only. M8 and M9 carry the block's power mesh and are not
+available for chip routing over the block.
+
+
+Power
+-----
+
+The block has one supply, ``VDD``, and one ground, ``VSS``, with no power
+domains and no switched supply. The block's supply pins are its M9 straps. The
+grid assumes that the chip feeds each rail from bumps on a 50 um pitch, about
+30 per rail over the planned 392 x 192 um outline, and the IR drop is computed
+with the sources at the M9 strap points under each bump pad. The block's own
+static IR drop stays within 3% per rail (2.25% in the top's grid and 0.75%
+inside a partition), with every SRAM taken at 3 mW. Any drop above M9 belongs
+to the chip. The block's power at the testbench's workload is planned for the
+sign-off report.
+
+
+Scan
+----
+
+The block has 26 scan chains. Each chain stays in one clock domain, and
+``test_mode`` is the test enable of every clock gate. The chains are stitched
+after synthesis, so the RTL ties ``scan_out`` low. Chain lengths are planned
+to be at most about 1,000 flip-flops and are recorded with the stitched
+netlist.
+
+.. list-table:: Scan chain order
+   :header-rows: 1
+
+   * - ``scan_in`` / ``scan_out`` bits
+     - Level
+     - Chains
+     - Clock domain
+   * - 3:0
+     - ``u_slice0``
+     - 0 to 3
+     - ``clk``
+   * - 7:4
+     - ``u_slice1``
+     - 0 to 3
+     - ``clk``
+   * - 11:8
+     - ``u_slice2``
+     - 0 to 3
+     - ``clk``
+   * - 15:12
+     - ``u_slice3``
+     - 0 to 3
+     - ``clk``
+   * - 20:16
+     - ``u_feed``
+     - 0 to 4
+     - ``clk``
+   * - 21
+     - ``u_feed``
+     - 5
+     - ``fe_clk``
+   * - 24:22
+     - top
+     - 0 to 2
+     - ``clk``
+   * - 25
+     - top
+     - 3
+     - ``cfg_clk``
+
+A scan load leaves the reference stores and the score store with arbitrary
+contents. The block clears its references-valid flag while ``test_mode`` is 1,
+so the first command after test regenerates its references. Apply a core reset
+after test before you send commands.
+
+
+Views handed over
+-----------------
+
+All views are planned. The Makefile builds them from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - the top with both partitions merged
+   * - LEF
+     - the top's abstract with its pins, obstructions on M1 to M7 outside the
+       reserved bands, and the M9 supply pins
+   * - Liberty
+     - timing models of the top in ``func``, one per corner (SS and FF)
+   * - Netlist
+     - Verilog of the top and of each partition, with scan stitched
+   * - SPEF
+     - parasitics of each level at each corner
+   * - SDC
+     - the top's constraints in ``func`` and ``shift``
+
+The SRAM timing inside every view rests on the kit's single typical SRAM view,
+so the block's own timing figures for SRAM paths are estimates.
