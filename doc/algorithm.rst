@@ -184,8 +184,11 @@ rounding (15,872 for the SSS), so 18-bit signed words never overflow.
 Quantizer and packing
 ---------------------
 
-Each output component v is reduced to two bits with a threshold T of 1,408
-for the SSS and 896 for the CRS:
+Each output component v is reduced to two bits with a threshold T of 704
+for the SSS and 448 for the CRS. Each threshold lies at about half the RMS
+value of its IFFT output (about 1,430 for the SSS and 890 for the CRS), so
+about 60% of the reference samples take the outer levels. Against an
+unquantized reference this costs about 0.3 dB of correlation gain.
 
 .. list-table::
    :header-rows: 1

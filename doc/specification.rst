@@ -563,9 +563,10 @@ The energy ``E = I0^2 + Q0^2 + I1^2 + Q1^2`` is at most
 2 x 98,304\ :sup:`2` = 1.93 x 10\ :sup:`10`, which needs 35 bits. The score
 keeps bits 32 to 9 of E as a 24-bit value. The nine dropped bits are far below
 any useful threshold (the reset CRS threshold of 4,096 is E = 2\ :sup:`21`).
-Note that E reaches 2\ :sup:`33` when both antennas correlate at two thirds of
-full scale, and above that the score wraps modulo 2\ :sup:`24`, as the
-algorithm specification defines it. The SSS pair score is the sum of two
+With the real references the bound is lower, because a reference sums to at
+most 636 level magnitudes where all-outer levels would give 768. E still
+passes 2\ :sup:`33` for a cell near full scale, and above that the score wraps
+modulo 2\ :sup:`24`, as the algorithm specification defines it. The SSS pair score is the sum of two
 scores and has 25 bits, so it never wraps. The CRS threshold is 24 bits wide to
 match the CRS score.
 

@@ -61,15 +61,12 @@ def pss_sequence(nid2):
 
 def gold_sequence(c_init, length):
     total = GOLD_OFFSET + length
-    x1 = np.zeros(total + 31, dtype=np.uint8)
-    x2 = np.zeros(total + 31, dtype=np.uint8)
-    x1[0] = 1
-    for i in range(31):
-        x2[i] = (c_init >> i) & 1
+    x1 = [1] + [0] * 30
+    x2 = [(c_init >> i) & 1 for i in range(31)]
     for n in range(total):
-        x1[n + 31] = x1[n + 3] ^ x1[n]
-        x2[n + 31] = x2[n + 3] ^ x2[n + 2] ^ x2[n + 1] ^ x2[n]
-    return (x1[GOLD_OFFSET:total] ^ x2[GOLD_OFFSET:total]).astype(np.int64)
+        x1.append(x1[n + 3] ^ x1[n])
+        x2.append(x2[n + 3] ^ x2[n + 2] ^ x2[n + 1] ^ x2[n])
+    return np.array([x1[n] ^ x2[n] for n in range(GOLD_OFFSET, total)], dtype=np.int64)
 
 
 def crs_c_init(pci, ns, symbol, normal_cp):
