@@ -209,12 +209,14 @@ unquantized reference this costs about 0.3 dB of correlation gain.
      - -3
      - 11
 
-T is the rms value of one output component rounded to a multiple of 128. The
-unscaled IDFT gives a mean output power equal to the summed power of the
-input bins, so one component has an rms of 256 x sqrt(31) = 1,425 for the
+T is half the rms value of one output component, rounded to a multiple of
+64. The unscaled IDFT gives a mean output power equal to the summed power of
+the input bins, so one component has an rms of 256 x sqrt(31) = 1,425 for the
 62 SSS bins and 256 x sqrt(6) x sqrt(2) = 887 for the twelve CRS bins. A
-threshold near one rms value is close to the best for a two-bit quantizer of a
-Gaussian-like signal with levels 1 and 3.
+threshold near one rms value would be the best for a Gaussian-like signal with
+levels 1 and 3. The lower threshold gives up about 0.3 dB of that gain and
+puts more reference samples on the outer levels, so a lane's sum uses more of
+the accumulator's range.
 
 Reference sample t (0 to 127) is four bits, the I code in bits 1:0 and the Q
 code in bits 3:2. Word n holds samples 16n to 16n + 15, sample t at bits

@@ -45,13 +45,14 @@ def main():
         ") (",
         "  input  logic [6:0]         index,",
         "  output logic signed [13:0] cosine,",
-        "  output logic signed [13:0] sine",
+        "  output logic signed [13:0] sine_minus_cosine,",
+        "  output logic signed [13:0] sine_plus_cosine",
         ");",
         "",
-        "  logic [27:0] entry;",
+        "  logic [41:0] entry;",
         "",
     ]
-    for position, points in enumerate((128, 32, 8)):
+    for position, points in enumerate((128, 32)):
         bits = points.bit_length() - 1
         keyword = "if" if position == 0 else "else if"
         head = f"  {keyword} (POINTS == {points}) begin : g_points{points}"
@@ -63,13 +64,15 @@ def main():
         lines.append(f"      case (index[{bits - 1}:0])")
         for index in range(points):
             cos_value, sin_value = constants(points, exponent(points, index))
-            lines.append(f"        {bits}'d{index}: entry = {{{literal(cos_value)}, {literal(sin_value)}}};")
+            fields = ", ".join(literal(v) for v in (cos_value, sin_value - cos_value, sin_value + cos_value))
+            lines.append(f"        {bits}'d{index}: entry = {{{fields}}};")
         lines.append("      endcase")
         lines.append("    end")
         lines.append("  end")
     lines.append("")
-    lines.append("  assign cosine = entry[27:14];")
-    lines.append("  assign sine = entry[13:0];")
+    lines.append("  assign cosine = entry[41:28];")
+    lines.append("  assign sine_minus_cosine = entry[27:14];")
+    lines.append("  assign sine_plus_cosine = entry[13:0];")
     lines.append("")
     lines.append("endmodule")
     target.write_text("\n".join(lines) + "\n")

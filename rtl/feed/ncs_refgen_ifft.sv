@@ -5,8 +5,8 @@ module ncs_refgen_ifft (
 
   input  logic               in_valid,
   input  logic [6:0]         in_index,
-  input  logic signed [9:0]  in_re,
-  input  logic signed [9:0]  in_im,
+  input  logic signed [1:0]  in_re,
+  input  logic signed [1:0]  in_im,
 
   output logic               out_valid,
   output logic [6:0]         out_index,
@@ -15,15 +15,16 @@ module ncs_refgen_ifft (
 );
 
   // Stage signals
-  // Inputs have a magnitude of at most 256 sqrt(2) and every butterfly adds one bit, so nothing overflows.
+  // Inputs are -1, 0 or +1 in units of the amplitude 256 until the first twiddle restores the scale. Every
+  // butterfly adds one bit to a magnitude of at most 256 sqrt(2), so nothing overflows.
   logic               valid1;
   logic [6:0]         index1;
-  logic signed [10:0] re1;
-  logic signed [10:0] im1;
+  logic signed [2:0]  re1;
+  logic signed [2:0]  im1;
   logic               valid2;
   logic [6:0]         index2;
-  logic signed [11:0] re2;
-  logic signed [11:0] im2;
+  logic signed [3:0]  re2;
+  logic signed [3:0]  im2;
   logic               valid3;
   logic [6:0]         index3;
   logic signed [11:0] re3;
@@ -55,7 +56,7 @@ module ncs_refgen_ifft (
 
   // 128-point radix-2^2 stage
   ncs_refgen_ifft_bf #(
-    .WIDTH  (10),
+    .WIDTH  (2),
     .DELAY  (64),
     .ROTATE (1'b0)
   ) u_bf128a (
@@ -72,7 +73,7 @@ module ncs_refgen_ifft (
   );
 
   ncs_refgen_ifft_bf #(
-    .WIDTH  (11),
+    .WIDTH  (3),
     .DELAY  (32),
     .ROTATE (1'b1)
   ) u_bf128b (
@@ -88,9 +89,12 @@ module ncs_refgen_ifft (
     .out_im    (im2)
   );
 
+  // Shift by 4 rather than 12 here, because the input is still in units of 256
   ncs_refgen_ifft_twiddle #(
-    .WIDTH  (12),
-    .POINTS (128)
+    .IN_WIDTH  (4),
+    .OUT_WIDTH (12),
+    .SHIFT     (4),
+    .POINTS    (128)
   ) u_twiddle128 (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -140,8 +144,10 @@ module ncs_refgen_ifft (
   );
 
   ncs_refgen_ifft_twiddle #(
-    .WIDTH  (14),
-    .POINTS (32)
+    .IN_WIDTH  (14),
+    .OUT_WIDTH (14),
+    .SHIFT     (12),
+    .POINTS    (32)
   ) u_twiddle32 (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -190,9 +196,8 @@ module ncs_refgen_ifft (
     .out_im    (im8)
   );
 
-  ncs_refgen_ifft_twiddle #(
-    .WIDTH  (16),
-    .POINTS (8)
+  ncs_refgen_ifft_twiddle8 #(
+    .WIDTH (16)
   ) u_twiddle8 (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -1,91 +1,99 @@
 // IFFT twiddle multiplier
 module ncs_refgen_ifft_twiddle #(
-  parameter int WIDTH = 12,
-  parameter int POINTS = 128
+  parameter int IN_WIDTH = 14,
+  parameter int OUT_WIDTH = 14,
+  parameter int SHIFT = 12,
+  parameter int POINTS = 32
 ) (
-  input  logic                    clk,
-  input  logic                    rst_n,
+  input  logic                        clk,
+  input  logic                        rst_n,
 
-  input  logic                    in_valid,
-  input  logic [6:0]              in_index,
-  input  logic signed [WIDTH-1:0] in_re,
-  input  logic signed [WIDTH-1:0] in_im,
+  input  logic                        in_valid,
+  input  logic [6:0]                  in_index,
+  input  logic signed [IN_WIDTH-1:0]  in_re,
+  input  logic signed [IN_WIDTH-1:0]  in_im,
 
-  output logic                    out_valid,
-  output logic [6:0]              out_index,
-  output logic signed [WIDTH-1:0] out_re,
-  output logic signed [WIDTH-1:0] out_im
+  output logic                        out_valid,
+  output logic [6:0]                  out_index,
+  output logic signed [OUT_WIDTH-1:0] out_re,
+  output logic signed [OUT_WIDTH-1:0] out_im
 );
 
-  localparam int PRODUCT_W = WIDTH + 8;
-  localparam int SUM_W = WIDTH + 16;
+  localparam int PRODUCT_W = IN_WIDTH + 9;
+  localparam int SUM_W = IN_WIDTH + 17;
 
   logic signed [13:0]          rom_cosine;
-  logic signed [13:0]          rom_sine;
-  logic signed [WIDTH-1:0]     operand_re;
-  logic signed [WIDTH-1:0]     operand_im;
+  logic signed [13:0]          rom_difference;
+  logic signed [13:0]          rom_sum;
+  logic signed [IN_WIDTH-1:0]  operand_re;
+  logic signed [IN_WIDTH-1:0]  operand_im;
+  logic signed [IN_WIDTH:0]    operand_sum;
   logic signed [13:0]          cosine;
-  logic signed [13:0]          sine;
+  logic signed [13:0]          difference;
+  logic signed [13:0]          sum;
   logic signed [6:0]           cosine_high;
-  logic signed [6:0]           sine_high;
+  logic signed [6:0]           difference_high;
+  logic signed [6:0]           sum_high;
   logic signed [7:0]           cosine_low;
-  logic signed [7:0]           sine_low;
-  logic signed [PRODUCT_W-1:0] re_cos_high;
-  logic signed [PRODUCT_W-1:0] re_sin_high;
-  logic signed [PRODUCT_W-1:0] im_cos_high;
-  logic signed [PRODUCT_W-1:0] im_sin_high;
-  logic signed [PRODUCT_W-1:0] re_cos_low;
-  logic signed [PRODUCT_W-1:0] re_sin_low;
-  logic signed [PRODUCT_W-1:0] im_cos_low;
-  logic signed [PRODUCT_W-1:0] im_sin_low;
-  logic signed [SUM_W-1:0]     sum_re;
-  logic signed [SUM_W-1:0]     sum_im;
+  logic signed [7:0]           difference_low;
+  logic signed [7:0]           sum_low;
+  logic signed [PRODUCT_W-1:0] common_high;
+  logic signed [PRODUCT_W-1:0] common_low;
+  logic signed [PRODUCT_W-1:0] re_high;
+  logic signed [PRODUCT_W-1:0] re_low;
+  logic signed [PRODUCT_W-1:0] im_high;
+  logic signed [PRODUCT_W-1:0] im_low;
+  logic signed [SUM_W-1:0]     total_re;
+  logic signed [SUM_W-1:0]     total_im;
   logic [1:0]                  valid_pipe;
   logic [6:0]                  index_pipe [2];
 
   ncs_refgen_ifft_rom #(
     .POINTS (POINTS)
   ) u_rom (
-    .index  (in_index),
-    .cosine (rom_cosine),
-    .sine   (rom_sine)
+    .index             (in_index),
+    .cosine            (rom_cosine),
+    .sine_minus_cosine (rom_difference),
+    .sine_plus_cosine  (rom_sum)
   );
 
   // Register operands and constants
   always_ff @(posedge clk) begin
     operand_re <= in_re;
     operand_im <= in_im;
+    operand_sum <= (IN_WIDTH+1)'(in_re) + (IN_WIDTH+1)'(in_im);
     cosine <= rom_cosine;
-    sine <= rom_sine;
+    difference <= rom_difference;
+    sum <= rom_sum;
   end
 
-  // Split each constant into a signed high part and a 7-bit low part
+  // Split each constant into a signed part above bit 7 and an unsigned 7-bit part
   assign cosine_high = cosine[13:7];
-  assign sine_high = sine[13:7];
+  assign difference_high = difference[13:7];
+  assign sum_high = sum[13:7];
   assign cosine_low = {1'b0, cosine[6:0]};
-  assign sine_low = {1'b0, sine[6:0]};
+  assign difference_low = {1'b0, difference[6:0]};
+  assign sum_low = {1'b0, sum[6:0]};
 
-  // Form the partial products
+  // Form the three products C (a + b), b (S + C) and a (S - C) in halves
   always_ff @(posedge clk) begin
-    re_cos_high <= PRODUCT_W'(operand_re * cosine_high);
-    re_sin_high <= PRODUCT_W'(operand_re * sine_high);
-    im_cos_high <= PRODUCT_W'(operand_im * cosine_high);
-    im_sin_high <= PRODUCT_W'(operand_im * sine_high);
-    re_cos_low <= PRODUCT_W'(operand_re * cosine_low);
-    re_sin_low <= PRODUCT_W'(operand_re * sine_low);
-    im_cos_low <= PRODUCT_W'(operand_im * cosine_low);
-    im_sin_low <= PRODUCT_W'(operand_im * sine_low);
+    common_high <= PRODUCT_W'(operand_sum * cosine_high);
+    common_low <= PRODUCT_W'(operand_sum * cosine_low);
+    re_high <= PRODUCT_W'(operand_im * sum_high);
+    re_low <= PRODUCT_W'(operand_im * sum_low);
+    im_high <= PRODUCT_W'(operand_re * difference_high);
+    im_low <= PRODUCT_W'(operand_re * difference_low);
   end
 
-  // Sum, round and drop 12 fraction bits
-  assign sum_re = ((SUM_W'(re_cos_high) - SUM_W'(im_sin_high)) <<< 7)
-                + SUM_W'(re_cos_low) - SUM_W'(im_sin_low) + SUM_W'(2048);
-  assign sum_im = ((SUM_W'(re_sin_high) + SUM_W'(im_cos_high)) <<< 7)
-                + SUM_W'(re_sin_low) + SUM_W'(im_cos_low) + SUM_W'(2048);
+  // Combine, round and drop the fraction bits
+  assign total_re = ((SUM_W'(common_high) - SUM_W'(re_high)) <<< 7)
+                  + SUM_W'(common_low) - SUM_W'(re_low) + SUM_W'(1 << (SHIFT - 1));
+  assign total_im = ((SUM_W'(common_high) + SUM_W'(im_high)) <<< 7)
+                  + SUM_W'(common_low) + SUM_W'(im_low) + SUM_W'(1 << (SHIFT - 1));
 
   always_ff @(posedge clk) begin
-    out_re <= sum_re[12 +: WIDTH];
-    out_im <= sum_im[12 +: WIDTH];
+    out_re <= total_re[SHIFT +: OUT_WIDTH];
+    out_im <= total_im[SHIFT +: OUT_WIDTH];
   end
 
   // Carry the block index and frame valid

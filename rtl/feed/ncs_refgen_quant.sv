@@ -14,8 +14,8 @@ module ncs_refgen_quant (
   output logic [3:0]         out_sample
 );
 
-  localparam logic signed [16:0] SSS_THRESHOLD = 17'sd1408;
-  localparam logic signed [16:0] CRS_THRESHOLD = 17'sd896;
+  localparam logic signed [16:0] SSS_THRESHOLD = 17'sd704;
+  localparam logic signed [16:0] CRS_THRESHOLD = 17'sd448;
 
   logic signed [16:0] threshold;
   logic [1:0]         code_re;
