@@ -33,6 +33,8 @@ module ncs_async_fifo #(
   logic [ADDR_W:0]  write_gray_read_side;
   logic             empty;
   logic             pop;
+  logic [DEPTH-1:0] read_select_q;
+  logic [WIDTH-1:0] head;
   logic             read_valid_q;
   logic [WIDTH-1:0] read_data_q;
 
@@ -87,19 +89,29 @@ module ncs_async_fifo #(
     if (!rd_rst_n) begin
       read_binary_q <= '0;
       read_gray_q <= '0;
+      read_select_q <= DEPTH'(1);
       read_valid_q <= 1'b0;
     end else begin
       read_valid_q <= pop;
       if (pop) begin
         read_binary_q <= read_binary_next;
         read_gray_q <= read_binary_next ^ (read_binary_next >> 1);
+        read_select_q <= {read_select_q[DEPTH-2:0], read_select_q[DEPTH-1]};
       end
+    end
+  end
+
+  // Select the head entry with a one-hot copy of the read pointer
+  always_comb begin
+    head = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head = head | ({WIDTH{read_select_q[entry]}} & memory[entry]);
     end
   end
 
   always_ff @(posedge rd_clk) begin
     if (pop) begin
-      read_data_q <= memory[read_binary_q[ADDR_W-1:0]];
+      read_data_q <= head;
     end
   end
 

@@ -42,8 +42,7 @@ module ncs_bank_reader
     logic       occurrence;
     logic [1:0] offset;
     logic [7:0] base;
-    logic       prefetch;
-    logic       prefetch_occurrence;
+    logic [1:0] load_held;
   } beat_t;
 
   state_t           state_q;
@@ -82,10 +81,6 @@ module ncs_bank_reader
   beat_t            sram_stage_q;
   beat_t            data_stage_q;
 
-  logic                  data_set;
-  logic                  data_occurrence;
-  logic                  data_prefetch_occurrence;
-  logic [1:0]            data_offset;
   logic [127:0]          smp_data_q;
   logic                  smp_valid_q;
   logic                  smp_first_q;
@@ -144,6 +139,7 @@ module ncs_bank_reader
     end
   end
 
+  // Take the request fields while idle
   always_ff @(posedge clk) begin
     if (state_q == IDLE) begin
       set_q <= request_set;
@@ -189,6 +185,7 @@ module ncs_bank_reader
 
   assign prefetch_addr = {prefetch_lag[0], prefetch_lag[9:3]};
 
+  // Enable the banks of the set for the beat and the word ahead
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_q <= '0;
@@ -220,8 +217,8 @@ module ncs_bank_reader
     issue.occurrence = occurrence_q;
     issue.offset = offset;
     issue.base = pass_base_q;
-    issue.prefetch = prefetch;
-    issue.prefetch_occurrence = prefetch_occurrence;
+    issue.load_held[0] = prefetch & ~prefetch_occurrence;
+    issue.load_held[1] = prefetch & prefetch_occurrence;
   end
 
   always_ff @(posedge clk) begin
@@ -235,39 +232,70 @@ module ncs_bank_reader
   end
 
   // Realign the words of both antennas
-  // A beat takes the top of the older word and the bottom of the newer one.
-  // The older word is the held first word on the first beat of a pass.
-  assign data_set = data_stage_q.set;
-  assign data_occurrence = data_stage_q.occurrence;
-  assign data_prefetch_occurrence = data_stage_q.prefetch_occurrence;
-  assign data_offset = data_stage_q.offset;
-
+  // A beat takes the top of the older word and the bottom of the newer one,
+  // and the older word is the held one on the first beat of a pass. Each
+  // antenna decodes its own copy of the selects to halve their fanout.
   for (genvar antenna = 0; antenna < 2; antenna++) begin : g_antenna
+    logic [3:0]  select_bank_q;
+    logic        select_held_q;
+    logic        select_first_q;
+    logic [3:0]  select_offset_q;
+    logic [1:0]  load_held_q;
+    logic        load_set_q;
     logic [63:0] main_word;
-    logic [63:0] prefetch_word;
     logic [63:0] current_word;
     logic [63:0] aligned_word;
     logic [63:0] previous_q;
     logic [63:0] held_q [2];
 
-    assign main_word = bank_read_data[{data_set, data_occurrence, 1'(antenna)}];
-    assign prefetch_word = bank_read_data[{data_set, data_prefetch_occurrence, 1'(antenna)}];
-    assign current_word = data_stage_q.first ? held_q[data_occurrence] : previous_q;
+    // Decode the selects one-hot
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        load_held_q <= '0;
+      end else begin
+        load_held_q <= sram_stage_q.load_held;
+      end
+    end
 
-    assign aligned_word = (data_offset == 2'd1) ? {main_word[15:0], current_word[63:16]}
-                        : (data_offset == 2'd2) ? {main_word[31:0], current_word[63:32]}
-                        : (data_offset == 2'd3) ? {main_word[47:0], current_word[63:48]}
-                        : main_word;
+    always_ff @(posedge clk) begin
+      select_bank_q <= 4'b0001 << {sram_stage_q.set, sram_stage_q.occurrence};
+      select_held_q <= sram_stage_q.occurrence;
+      select_first_q <= sram_stage_q.first;
+      select_offset_q <= 4'b0001 << sram_stage_q.offset;
+      load_set_q <= sram_stage_q.set;
+    end
+
+    // Pick the bank word and shift it into place
+    always_comb begin
+      main_word = '0;
+      for (int bank = 0; bank < 4; bank++) begin
+        main_word = main_word | ({64{select_bank_q[bank]}} & bank_read_data[2*bank + antenna]);
+      end
+    end
+
+    assign current_word = select_first_q ? held_q[select_held_q] : previous_q;
+
+    assign aligned_word = ({64{select_offset_q[0]}} & main_word)
+                        | ({64{select_offset_q[1]}} & {main_word[15:0], current_word[63:16]})
+                        | ({64{select_offset_q[2]}} & {main_word[31:0], current_word[63:32]})
+                        | ({64{select_offset_q[3]}} & {main_word[47:0], current_word[63:48]});
 
     always_ff @(posedge clk) begin
       previous_q <= main_word;
       smp_data_q[64*antenna +: 64] <= aligned_word;
-      if (data_stage_q.prefetch) begin
-        held_q[data_prefetch_occurrence] <= prefetch_word;
+    end
+
+    // Hold the first word of each occurrence
+    for (genvar occurrence = 0; occurrence < 2; occurrence++) begin : g_held
+      always_ff @(posedge clk) begin
+        if (load_held_q[occurrence]) begin
+          held_q[occurrence] <= bank_read_data[{load_set_q, 1'(occurrence), 1'(antenna)}];
+        end
       end
     end
   end
 
+  // Flag the beats alongside the data
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       smp_valid_q <= 1'b0;

@@ -68,13 +68,14 @@ module ncs_capture_ctrl
     assign word_addr[window] = {sample_index[window][0], sample_index[window][9:3]};
   end
 
-  // Track each window and set
+  // Find the sets with both windows in the banks
   always_comb begin
     for (int set = 0; set < 2; set++) begin
       set_complete[set] = busy_q[set] & complete_q[2*set] & complete_q[2*set+1];
     end
   end
 
+  // Track each window and set
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q <= '0;
@@ -128,6 +129,7 @@ module ncs_capture_ctrl
     end
   end
 
+  // Count window samples and take the start positions
   always_ff @(posedge clk) begin
     for (int window = 0; window < 4; window++) begin
       if (takes[window]) begin

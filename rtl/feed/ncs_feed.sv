@@ -175,9 +175,11 @@ module ncs_feed
   );
 
   // Request and status pins
+  // The request registers take the reset at the pin along with the first
+  // request after it, so that request is not lost.
   ncs_feed_requests u_requests (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (rst_n),
     .cap_valid        (cap_valid),
     .cap_set          (cap_set),
     .cap_start_a      (cap_start_a),

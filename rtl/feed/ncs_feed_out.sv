@@ -22,12 +22,14 @@ module ncs_feed_out (
   output logic [3:0]    ref_sel
 );
 
+  // Register the buses
   always_ff @(posedge clk) begin
     smp_data <= smp_data_next;
     ref_data <= ref_data_next;
     ref_addr <= ref_addr_next;
   end
 
+  // Register the strobes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       smp_valid <= 1'b0;

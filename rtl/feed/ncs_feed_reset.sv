@@ -24,8 +24,6 @@ module ncs_feed_reset (
   logic front_end_held;
   logic front_end_held_core;
   logic read_hold;
-  logic capture_rst_q_n;
-  logic fifo_read_rst_q_n;
 
   // Register the core reset at the pin
   always_ff @(posedge clk) begin
@@ -67,18 +65,13 @@ module ncs_feed_reset (
 
   // Freeze the FIFO read side at once, reset it after the acknowledge
   // Reads stop within three clk cycles of fe_rst_n, well before the
-  // front-end side clears its write pointer two fe_clk edges later, so a
-  // pointer in mid-jump is never read.
+  // front-end side clears its write pointer at least two fe_clk periods
+  // later, so a pointer in mid-jump is never read.
   assign read_hold = ~core_pin_rst_n | ~fe_rst_core_n;
 
-  always_ff @(posedge clk) begin
-    capture_rst_q_n <= core_pin_rst_n | ~front_end_held_core;
-    fifo_read_rst_q_n <= ~(read_hold & front_end_held_core);
-  end
-
   assign core_rst_n = core_pin_rst_n;
-  assign capture_rst_n = capture_rst_q_n;
-  assign fifo_read_rst_n = fifo_read_rst_q_n;
+  assign capture_rst_n = core_pin_rst_n | ~front_end_held_core;
+  assign fifo_read_rst_n = ~(read_hold & front_end_held_core);
   assign fifo_read_enable = ~read_hold;
   assign front_end_restart = ~fe_rst_core_n;
   assign front_end_rst_n = front_end_rst_q_n;
