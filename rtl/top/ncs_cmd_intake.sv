@@ -148,7 +148,8 @@ module ncs_cmd_intake
     end
   end
 
-  // Control
+  // Drop cmd_ready for the cycles a command takes to reach its slot, because until then it is not
+  // known whether it needs a capture set or the flagged-result slot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;

@@ -87,7 +87,8 @@ module ncs_ring_cdc (
     end
   end
 
-  // Hold the copy until the core acknowledges it
+  // Hold the copy until the core acknowledges it. Held data needs no reset, since the far side takes
+  // it only after a toggle.
   always_ff @(posedge cfg_clk) begin
     if (copy_launch) begin
       copy_data <= {cfg_ctrl[0], cfg_crs_thr};

@@ -87,6 +87,7 @@ module ncs_ring_node
         if (accepted) begin
           next_out = ring_in | 8'h01;
         end else begin
+          // Flag the error and leave bit 0 as it came
           next_out = ring_in | 8'h02;
         end
       end
@@ -141,7 +142,8 @@ module ncs_ring_node
           ADDR_THR0: crs_thr[7:0] <= ring_in;
           ADDR_THR1: crs_thr[15:8] <= ring_in;
           ADDR_THR2: crs_thr[23:16] <= ring_in;
-          default:   ctrl <= ctrl;
+          default: begin
+          end
         endcase
       end
     end
