@@ -1,26 +1,68 @@
 {
   "top": "ncs_slice",
-  "files": ["rtl/pkg/ncs_pkg.sv", "rtl/common/*.sv", "rtl/slice/*.sv"],
+  "files": [
+    "rtl/pkg/ncs_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/slice/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "ncs_tb",
     "instance": "dut.u_slice0",
-    "files": ["rtl/feed/*.sv", "rtl/top/*.sv", "tb/*.sv"],
+    "files": [
+      "rtl/feed/*.sv",
+      "rtl/top/*.sv",
+      "tb/ncs_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=fdd",
+      "+test=tdd",
+      "+test=lag_full",
+      "+test=errors",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_fe",
+      "+test=reset_cfg",
+      "+test=reset_all +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ncs_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ncs_slice/config.mk", "sdc": ["constraints/ncs_slice_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_lag", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ncs_slice/config.mk",
+    "sdc": [
+      "constraints/ncs_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_lag",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,31 +1,91 @@
 {
   "top": "ncs_top",
-  "files": ["rtl/pkg/ncs_pkg.sv", "rtl/common/*.sv", "rtl/slice/*.sv", "rtl/feed/*.sv", "rtl/top/*.sv"],
+  "files": [
+    "rtl/pkg/ncs_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/slice/*.sv",
+    "rtl/feed/*.sv",
+    "rtl/top/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "fe_clk", "period_ns": 4.069, "target_ns": 4.069},
-    {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "fe_clk",
+      "period_ns": 4.069,
+      "target_ns": 4.069
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fe_rst_n", "active": "low", "sync": false},
-    {"port": "cfg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "fe_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ncs_tb",
-    "files": ["tb/*.sv"],
+    "files": [
+      "tb/ncs_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=fdd",
+      "+test=tdd",
+      "+test=lag_full",
+      "+test=errors",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_fe",
+      "+test=reset_cfg",
+      "+test=reset_all +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ncs_model.py",
-  "macros": ["fakeram_256x64", "ncs_feed", "ncs_slice"],
+  "macros": [
+    "fakeram_256x64",
+    "ncs_feed",
+    "ncs_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ncs_top/config.mk", "sdc": ["constraints/ncs_top_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_lag", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ncs_top/config.mk",
+    "sdc": [
+      "constraints/ncs_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_lag",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
