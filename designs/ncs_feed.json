@@ -64,7 +64,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/ncs_feed/config.mk",
+    "config": "flow/feed/config.mk",
     "sdc": [
       "constraints/ncs_feed_func.sdc"
     ]

@@ -52,7 +52,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/ncs_slice/config.mk",
+    "config": "flow/slice/config.mk",
     "sdc": [
       "constraints/ncs_slice_func.sdc"
     ]

@@ -75,7 +75,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/ncs_top/config.mk",
+    "config": "flow/top/config.mk",
     "sdc": [
       "constraints/ncs_top_func.sdc"
     ]

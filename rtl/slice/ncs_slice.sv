@@ -38,14 +38,14 @@ module ncs_slice
   logic                            ref_sel_q;
   logic [1:0][3:0][1:0][7:0]       dist_x;
   logic [1:0][3:0][1:0][9:0]       dist_x3;
+  logic [1:0][3:0][1:0][7:0]       late_x;
+  logic [1:0][3:0][1:0][9:0]       late_x3;
   logic [3:0][63:0]                lane_word;
   logic                            lane_load;
   logic [63:0]                     late_word;
   logic                            late_load;
   logic [4:1]                      first_stage;
   logic [5:1]                      last_stage;
-  logic [LANES-1:0][1:0][3:0][1:0][7:0] lane_x;
-  logic [LANES-1:0][1:0][3:0][1:0][9:0] lane_x3;
   logic [LANES-1:0][3:0][ACC_W-1:0] lane_acc;
 
   // Scan chains are stitched after synthesis
@@ -71,7 +71,9 @@ module ncs_slice
     .ref_we_q    (ref_we_q),
     .ref_sel_q   (ref_sel_q),
     .dist_x      (dist_x),
-    .dist_x3     (dist_x3)
+    .dist_x3     (dist_x3),
+    .late_x      (late_x),
+    .late_x3     (late_x3)
   );
 
   // Reference macros
@@ -103,16 +105,14 @@ module ncs_slice
   end
 
   // Lanes
-  // Lane 4 takes its samples from lane 3 a cycle later, since its first word
-  // shares macro 0 with lane 0 and is read a cycle after it.
+  // Lane 4 runs a cycle behind the others, since its first word shares
+  // macro 0 with lane 0 and is read a cycle later.
   for (genvar j = 0; j < LANES; j++) begin : g_lane
     if (j < 4) begin : g_direct
       ncs_lane u_lane (
         .clk           (clk),
         .sample_x      (dist_x),
         .sample_x3     (dist_x3),
-        .lane_x        (lane_x[j]),
-        .lane_x3       (lane_x3[j]),
         .ref_word      (lane_word[j]),
         .ref_load      (lane_load),
         .product_first (first_stage[3]),
@@ -121,10 +121,8 @@ module ncs_slice
     end else begin : g_late
       ncs_lane u_lane (
         .clk           (clk),
-        .sample_x      (lane_x[3]),
-        .sample_x3     (lane_x3[3]),
-        .lane_x        (lane_x[j]),
-        .lane_x3       (lane_x3[j]),
+        .sample_x      (late_x),
+        .sample_x3     (late_x3),
         .ref_word      (late_word),
         .ref_load      (late_load),
         .product_first (first_stage[4]),

@@ -1,5 +1,7 @@
 // Slice input registers and sample distribution
-module ncs_slice_input (
+module ncs_slice_input
+  import ncs_pkg::*;
+(
   input  logic                         clk,
   input  logic                         rst_n,
 
@@ -24,7 +26,11 @@ module ncs_slice_input (
 
   // Distribution stage, indexed [antenna][sample][I/Q]
   output logic [1:0][3:0][1:0][7:0]    dist_x,
-  output logic [1:0][3:0][1:0][9:0]    dist_x3
+  output logic [1:0][3:0][1:0][9:0]    dist_x3,
+
+  // Distribution stage a cycle later, for lane 4
+  output logic [1:0][3:0][1:0][7:0]    late_x,
+  output logic [1:0][3:0][1:0][9:0]    late_x3
 );
 
   logic [1:0][3:0][1:0][7:0] smp_data_q;
@@ -69,6 +75,17 @@ module ncs_slice_input (
         end
       end
     end
+  end
+
+  // Delay the samples for lane 4
+  if (LANES > 4) begin : g_late
+    always_ff @(posedge clk) begin
+      late_x  <= dist_x;
+      late_x3 <= dist_x3;
+    end
+  end else begin : g_no_late
+    assign late_x  = '0;
+    assign late_x3 = '0;
   end
 
 endmodule

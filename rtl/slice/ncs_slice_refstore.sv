@@ -119,22 +119,17 @@ module ncs_slice_refstore
       if (!rst_n) begin
         late_read_q   <= '0;
         late_select_q <= '0;
+        late_load     <= 1'b0;
       end else begin
-        for (int m = 0; m < 4; m++) begin
-          late_read_q[m] <= pass_busy & (beat[1:0] == 2'd0) & (beat[3:2] == 2'(m));
-        end
+        late_read_q   <= {4{pass_busy & (beat[1:0] == 2'd0)}} & (4'd1 << beat[3:2]);
         late_select_q <= late_read_q;
+        late_load     <= |late_read_q;
       end
     end
-
-    assign late_load = |late_select_q;
-
-    always_comb begin
-      late_word = '0;
-      for (int m = 0; m < 4; m++) begin
-        late_word = late_word | (lane_word[m] & {64{late_select_q[m]}});
-      end
-    end
+    assign late_word = ({64{late_select_q[0]}} & lane_word[0])
+                     | ({64{late_select_q[1]}} & lane_word[1])
+                     | ({64{late_select_q[2]}} & lane_word[2])
+                     | ({64{late_select_q[3]}} & lane_word[3]);
   end else begin : g_no_late
     assign late_read_q = '0;
     assign late_load   = 1'b0;

@@ -32,6 +32,12 @@ module ncs_slice_score
   logic                           square_first;
   logic                           square_final;
   logic [2:0]                     square_lane;
+  logic [ENERGY_W-1:0]            square;
+  logic                           sum_active;
+  logic                           sum_first;
+  logic                           sum_final;
+  logic [2:0]                     sum_lane;
+  logic [ENERGY_W-1:0]            square_q;
   logic [LANES-1:0][ENERGY_W-1:0] ring;
   logic [ENERGY_W-1:0]            energy;
 
@@ -123,18 +129,34 @@ module ncs_slice_score
     end
   end
 
-  // Sum the energy of each lane in a ring of LANES entries
-  assign energy = (square_first ? '0 : ring[LANES-1])
-                + {high_square_q, 20'd0}
+  assign square = {high_square_q, 20'd0}
                 + {{2{cross_q[19]}}, cross_q, 11'd0}
                 + {13'd0, low_square_q};
 
   always_ff @(posedge clk) begin
-    if (square_active) begin
-      ring[0] <= energy;
-      for (int j = 1; j < LANES; j++) begin
-        ring[j] <= ring[j-1];
-      end
+    square_q <= square;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_active <= 1'b0;
+      sum_first  <= 1'b0;
+      sum_final  <= 1'b0;
+      sum_lane   <= '0;
+    end else begin
+      sum_active <= square_active;
+      sum_first  <= square_first;
+      sum_final  <= square_final;
+      sum_lane   <= square_lane;
+    end
+  end
+
+  // Sum the energy of each lane in a ring of LANES entries
+  assign energy = sum_first ? square_q : ring[LANES-1] + square_q;
+
+  always_ff @(posedge clk) begin
+    if (sum_active) begin
+      ring <= {ring[LANES-2:0], energy};
     end
   end
 
@@ -144,15 +166,15 @@ module ncs_slice_score
       score_valid <= 1'b0;
       score_lane  <= '0;
     end else begin
-      score_valid <= square_active & square_final;
-      if (square_active & square_final) begin
-        score_lane <= square_lane;
+      score_valid <= sum_active & sum_final;
+      if (sum_active & sum_final) begin
+        score_lane <= sum_lane;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (square_active & square_final) begin
+    if (sum_active & sum_final) begin
       score_data <= energy[ENERGY_W-1:9];
     end
   end
