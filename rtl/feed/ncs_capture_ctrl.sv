@@ -46,6 +46,7 @@ module ncs_capture_ctrl
   logic [3:0]            closes_word;
   logic [3:0][7:0]       word_addr;
   logic [1:0]            set_complete;
+  logic [1:0]            set_arm;
 
   logic [6:1][31:0]      history_q;
   logic [7:0]            write_q;
@@ -72,6 +73,15 @@ module ncs_capture_ctrl
   always_comb begin
     for (int set = 0; set < 2; set++) begin
       set_complete[set] = busy_q[set] & complete_q[2*set] & complete_q[2*set+1];
+    end
+  end
+
+  // Decode the set that a request arms
+  // Each write below then has a constant part-select. Yosys writes a part-select with a variable
+  // base on the left back as a partly out-of-range read, and Verilator returns the wrong bits for it.
+  always_comb begin
+    for (int set = 0; set < 2; set++) begin
+      set_arm[set] = request_valid & (request_set == 1'(set)) & ~busy_q[set];
     end
   end
 
@@ -120,11 +130,13 @@ module ncs_capture_ctrl
       end
 
       // Arm an idle set
-      if (request_valid && !busy_q[request_set]) begin
-        busy_q[request_set] <= 1'b1;
-        waiting_q[2*request_set +: 2] <= 2'b11;
-        active_q[2*request_set +: 2] <= 2'b00;
-        complete_q[2*request_set +: 2] <= 2'b00;
+      for (int set = 0; set < 2; set++) begin
+        if (set_arm[set]) begin
+          busy_q[set] <= 1'b1;
+          waiting_q[2*set +: 2] <= 2'b11;
+          active_q[2*set +: 2] <= 2'b00;
+          complete_q[2*set +: 2] <= 2'b00;
+        end
       end
     end
   end
@@ -136,9 +148,11 @@ module ncs_capture_ctrl
         count_q[window] <= sample_index[window] + 1'b1;
       end
     end
-    if (request_valid && !busy_q[request_set]) begin
-      start_q[2*request_set] <= request_start_a;
-      start_q[2*request_set+1] <= request_start_b;
+    for (int set = 0; set < 2; set++) begin
+      if (set_arm[set]) begin
+        start_q[2*set] <= request_start_a;
+        start_q[2*set+1] <= request_start_b;
+      end
     end
   end
 
