@@ -2,9 +2,40 @@ include = "signoff/ncs_feed.limits.toml"
 design = "designs/ncs_feed.json"
 
 [files]
-synth = "build/flow/ncs_feed/results/asap7/ncs_feed/base/1_synth.v"
-odb = "build/flow/ncs_feed/results/asap7/ncs_feed/base/6_final.odb"
-gds = "build/flow/ncs_feed/results/asap7/ncs_feed/base/6_final.gds"
+synth = "build/flow/feed/results/asap7/feed/base/1_2_yosys.v"
+odb = "build/flow/feed/results/asap7/feed/base/6_final.odb"
+gds = "build/flow/feed/results/asap7/feed/base/6_final.gds"
+
+# Port budgets (doc/budgets.rst); scan shift ports take the 10 ns test clock
+[[timing.port]]
+name = ["rst_n", "test_mode", "cap_*", "gen_*", "rd_*"]
+modes = ["func"]
+input_ns = [0.015, 0.65]
+output_ns = [-0.015, 0.75]
+
+[[timing.port]]
+name = ["smp_*", "ref_*"]
+modes = ["func"]
+output_ns = [-0.015, 0.75]
+
+[[timing.port]]
+name = ["s_axis_*", "scan_in[5]", "scan_out[5]"]
+modes = ["func"]
+input_ns = [0.0, 2.4]
+output_ns = [0.0, 2.4]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
 
 [[mode]]
 name = "func"

@@ -2,9 +2,33 @@ include = "signoff/ncs_slice.limits.toml"
 design = "designs/ncs_slice.json"
 
 [files]
-synth = "build/flow/ncs_slice/results/asap7/ncs_slice/base/1_synth.v"
-odb = "build/flow/ncs_slice/results/asap7/ncs_slice/base/6_final.odb"
-gds = "build/flow/ncs_slice/results/asap7/ncs_slice/base/6_final.gds"
+synth = "build/flow/slice/results/asap7/slice/base/1_2_yosys.v"
+odb = "build/flow/slice/results/asap7/slice/base/6_final.odb"
+gds = "build/flow/slice/results/asap7/slice/base/6_final.gds"
+
+# Port budgets (doc/budgets.rst); scan shift ports take the 10 ns test clock
+[[timing.port]]
+name = ["rst_n", "test_mode", "smp_*", "ref_*"]
+modes = ["func"]
+input_ns = [0.015, 0.65]
+
+[[timing.port]]
+name = ["score_*"]
+modes = ["func"]
+output_ns = [-0.015, 0.75]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
 
 [[mode]]
 name = "func"

@@ -3,9 +3,9 @@ design = "designs/ncs_top.json"
 patience = 4
 
 [files]
-synth = "build/flow/ncs_top/results/asap7/ncs_top/base/1_synth.v"
-odb = "build/flow/ncs_top/results/asap7/ncs_top/base/6_final.odb"
-gds = "build/flow/ncs_top/results/asap7/ncs_top/base/6_final.gds"
+synth = "build/flow/top/results/asap7/top/base/1_2_yosys.v"
+odb = "build/flow/top/results/asap7/top/base/6_final.odb"
+gds = "build/flow/top/results/asap7/top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -21,15 +21,15 @@ model = ["rtl/model/fakeram_256x64.v"]
 
 [[macro]]
 name = "ncs_feed"
-lef = "build/views/ncs_feed/ncs_feed.lef"
-gds = "build/views/ncs_feed/ncs_feed.gds"
-lib = { slow = "build/views/ncs_feed/ncs_feed_slow.lib", fast = "build/views/ncs_feed/ncs_feed_fast.lib", typical = "build/views/ncs_feed/ncs_feed_typical.lib" }
+lef = "build/flow/feed/views/ncs_feed.lef"
+gds = "build/flow/feed/results/asap7/feed/base/6_final.gds"
+lib = { slow = "build/flow/feed/views/ncs_feed_slow.lib", fast = "build/flow/feed/views/ncs_feed_fast.lib", typical = "build/flow/feed/views/ncs_feed_typical.lib" }
 
 [[macro]]
 name = "ncs_slice"
-lef = "build/views/ncs_slice/ncs_slice.lef"
-gds = "build/views/ncs_slice/ncs_slice.gds"
-lib = { slow = "build/views/ncs_slice/ncs_slice_slow.lib", fast = "build/views/ncs_slice/ncs_slice_fast.lib", typical = "build/views/ncs_slice/ncs_slice_typical.lib" }
+lef = "build/flow/slice/views/ncs_slice.lef"
+gds = "build/flow/slice/results/asap7/slice/base/6_final.gds"
+lib = { slow = "build/flow/slice/views/ncs_slice_slow.lib", fast = "build/flow/slice/views/ncs_slice_fast.lib", typical = "build/flow/slice/views/ncs_slice_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

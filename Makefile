@@ -1,0 +1,160 @@
+# Uddevalla-NCS implementation
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+BUILD := $(CURDIR)/build/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+RAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+PYTHON_EXE ?= python3
+
+# Cells kept out of the netlist
+# DFFHQx4 has no scan twin. Synthesis maps to LVT alone, and timing repair
+# brings in SLVT where a path needs it.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
+orfs = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+after_synth = $(foreach file,1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc,-o $(call results,$(1))/$(file))
+reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
+logs = $(BUILD)/$(1)/logs/asap7/$(1)/base
+openroad = env NCS_FLOW=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads $(NUM_CORES)
+
+# Views of the placed partitions for the top
+SLICE_VIEWS := $(BUILD)/slice/views
+FEED_VIEWS := $(BUILD)/feed/views
+extra_libs_slice := $(RAM_LIB)
+extra_libs_feed := $(RAM_LIB)
+extra_libs_top := $(RAM_LIB) $(SLICE_VIEWS)/ncs_slice_slow.lib $(FEED_VIEWS)/ncs_feed_slow.lib
+
+.PHONY: all help signoff ci-place check-floorplan check-floorplan-selftest images
+
+all: top-place
+
+help:
+	@echo "Levels: slice feed top. Targets per level: LEVEL-synth LEVEL-floorplan LEVEL-place LEVEL-report LEVEL-image."
+	@echo "Partition views for the top: slice-views feed-views."
+	@echo "CI: ci-place ci-early ci-floorplan (check-floorplan check-floorplan-selftest). Early sign-off: LEVEL-early."
+	@echo "Sign-off: signoff."
+
+# Synthesis, then the scan flop swap on the synthesised database
+# Later steps take the swapped database as final, so that a changed source
+# never brings synthesis back with their cell lists.
+define synth_rule
+.PHONY: $(1)-synth
+$(1)-synth: $(2)
+	$$(call orfs,$(1)) DONT_USE_CELLS='$$(SYNTH_DONT_USE)' synth
+	env RESULTS_DIR=$$(call results,$(1)) $$(openroad) $$(CURDIR)/flow/lib/scan_swap.tcl
+endef
+
+# Floorplan, macros, taps and power grid
+define floorplan_rule
+.PHONY: $(1)-floorplan
+$(1)-floorplan: $(1)-synth
+	$$(call orfs,$(1)) $$(call after_synth,$(1)) DONT_USE_CELLS='$$(DONT_USE)' floorplan
+endef
+
+# Placement with scan stitching, then the timing report
+define place_rule
+.PHONY: $(1)-place $(1)-report $(1)-image $(1)-clean
+$(1)-clean:
+	rm -rf $(BUILD)/$(1)
+
+$(1)-place: $(1)-floorplan
+	$$(call orfs,$(1)) $$(call after_synth,$(1)) DONT_USE_CELLS='$$(DONT_USE)' place
+	$$(MAKE) --no-print-directory $(1)-report
+
+$(1)-report:
+	env NCS_DATABASE=$$(call results,$(1))/3_place.odb NCS_SDC=$$(CURDIR)/constraints/ncs_$(1)_func.sdc \
+	  NCS_EXTRA_LIBS='$$(extra_libs_$(1))' NCS_REPORT=$$(call reports,$(1))/place_summary.txt \
+	  $$(openroad) $$(CURDIR)/flow/lib/report_place.tcl | tee $$(call logs,$(1))/place_report.log
+
+$(1)-image:
+	env NCS_DATABASE=$$(call results,$(1))/3_place.odb NCS_SHAPES=$$(call reports,$(1))/place_shapes.txt \
+	  $$(openroad) $$(CURDIR)/flow/lib/layout_shapes.tcl
+	$$(PYTHON_EXE) $$(CURDIR)/flow/lib/layout_image.py $$(call reports,$(1))/place_shapes.txt $$(CURDIR)/runs/$(1)_place.png
+endef
+
+$(eval $(call synth_rule,slice))
+$(eval $(call synth_rule,feed))
+$(eval $(call synth_rule,top,$(SLICE_VIEWS)/ncs_slice_slow.lib $(FEED_VIEWS)/ncs_feed_slow.lib $(BUILD)/top/ports/ncs_slice.sv $(BUILD)/top/ports/ncs_feed.sv))
+
+# Cut a partition's port list from its source for the top's synthesis
+$(BUILD)/top/ports/%.sv: rtl/*/%.sv
+	mkdir -p $(dir $@)
+	awk '{ print } /^\);/ { print ""; print "endmodule"; exit }' $< > $@
+
+$(foreach level,slice feed top,$(eval $(call floorplan_rule,$(level))))
+$(foreach level,slice feed top,$(eval $(call place_rule,$(level))))
+
+images: slice-image feed-image top-image
+
+# Views of a placed partition, one session a corner
+define views_rule
+.PHONY: $(1)-views
+$(1)-views: $(BUILD)/$(1)/views/ncs_$(1)_slow.lib
+
+$(BUILD)/$(1)/views/ncs_$(1)_slow.lib: $(call results,$(1))/3_place.odb
+	mkdir -p $(BUILD)/$(1)/views
+	for corner in slow typical fast; do \
+	  env NCS_DATABASE=$$< NCS_SDC=$$(CURDIR)/constraints/ncs_$(1)_func.sdc \
+	    NCS_CORNER=$$$$corner NCS_VIEWS=$(BUILD)/$(1)/views NCS_EXTRA_LIBS='$$(extra_libs_$(1))' \
+	    $$(openroad) $$(CURDIR)/flow/lib/abstract.tcl || exit 1; \
+	done
+
+$(call results,$(1))/3_place.odb:
+	$$(MAKE) --no-print-directory $(1)-place
+endef
+
+$(eval $(call views_rule,slice))
+$(eval $(call views_rule,feed))
+$(BUILD)/top/results/asap7/top/base/3_place.odb:
+	$(MAKE) --no-print-directory top-place
+
+# Slice through global placement, with the CI checks
+ci-place: slice-floorplan
+	$(call orfs,slice) $(call after_synth,slice) DONT_USE_CELLS='$(DONT_USE)' 3_3_place_gp
+	! grep -E "\[(ERROR|CRITICAL)|STA-0349|STA-0350|STA-0351" $(call logs,slice)/[123]_*.log
+	env NCS_DATABASE=$(call results,slice)/3_3_place_gp.odb NCS_SDC=$(CURDIR)/constraints/ncs_slice_func.sdc \
+	  NCS_EXTRA_LIBS='$(extra_libs_slice)' $(openroad) $(CURDIR)/flow/lib/ci_checks.tcl
+
+# Floorplan and scan targets on the placed slice
+# Global placement still leaves cells inside the SRAM keep-outs, so these
+# read the legalised database.
+check-floorplan: $(call results,slice)/3_place.odb
+	env NCS_DATABASE=$(call results,slice)/3_place.odb NCS_CONFIG=$(CURDIR)/flow/slice/config.mk \
+	  $(openroad) $(CURDIR)/scripts/check_floorplan.tcl
+
+check-floorplan-selftest: $(call results,slice)/3_place.odb
+	env NCS_DATABASE=$(call results,slice)/3_place.odb NCS_CONFIG=$(CURDIR)/flow/slice/config.mk NCS_SELFTEST=1 \
+	  $(openroad) $(CURDIR)/scripts/check_floorplan.tcl
+
+# CI: early sign-off of every level's constraints, on the slice CI placed,
+# the floorplanned feed and the top's netlist with the partitions as black
+# boxes, then the floorplan and scan targets on the legalised slice
+TOP_NETLIST := $(BUILD)/top/results/asap7/top/blackbox/1_2_yosys.v
+
+.PHONY: ci-early ci-floorplan top-netlist
+top-netlist: $(BUILD)/top/ports/ncs_slice.sv $(BUILD)/top/ports/ncs_feed.sv
+	$(call orfs,top) FLOW_VARIANT=blackbox NCS_BLACKBOXES=1 DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(TOP_NETLIST)
+
+ci-early: ci-place feed-floorplan top-netlist
+	signoff run signoff/ncs_slice.toml --early $(call results,slice)/3_3_place_gp.odb
+	signoff run signoff/ncs_feed.toml --early $(call results,feed)/2_floorplan.odb
+	signoff run signoff/ncs_top.toml --early $(TOP_NETLIST)
+
+ci-floorplan: check-floorplan check-floorplan-selftest
+
+# Early sign-off of each level's constraints on its placed database
+define early_rule
+.PHONY: $(1)-early
+$(1)-early: $(call results,$(1))/3_place.odb
+	signoff run signoff/ncs_$(1).toml --early $$<
+endef
+
+$(foreach level,slice feed top,$(eval $(call early_rule,$(level))))
+
+signoff:
+	@echo "make signoff: the routed levels and the sign-off run are not built yet."
+	@exit 1

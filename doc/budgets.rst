@@ -1,0 +1,154 @@
+Port budgets
+============
+
+Uddevalla-NCS is built as a top level with two kinds of hardened partition,
+the feed partition ``ncs_feed`` and four copies of the correlator slice
+``ncs_slice``. Each level is placed and timed on its own with the constraints
+in ``constraints/``. This page derives the input and output delays of the
+partition constraints from the top's timing, so that the levels close
+separately and still meet the cycle when they are timed flat.
+
+Every partition port is registered on both sides. A path that crosses a
+partition edge therefore starts at a register in one partition (or in the
+top's own logic), leaves through a pin, runs on top-level wire and repeaters,
+and ends at a register behind the pin of the next partition. No logic sits on
+the top-level part of such a path.
+
+Core clock
+----------
+
+The 1000 ps cycle of ``clk`` is shared out as follows. All delays count from
+the mean clock arrival at the registers of each level, which is what
+``at_mean_arrival`` gives the constraints once the clock tree is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget (ps)
+     - Holds
+   * - Source partition
+     - 250
+     - clock to output, wire and buffer to the pin, the 30 ps setup
+       uncertainty
+   * - Top level
+     - 400
+     - wire and repeaters between the pins (up to about 300 um), clock skew
+       between partitions
+   * - Destination partition
+     - 350
+     - pin to register input, setup time
+
+The source partition sees everything after its pin as external, so its
+output delay is 400 + 350 = 750 ps. The destination partition sees everything
+before its pin as external, so its input delay is 250 + 400 = 650 ps. A
+partition output must therefore reach its pin within 220 ps of the clock edge
+(1000 - 30 - 750), and a partition input has 320 ps to reach its register.
+
+For hold, a partition output must not change until 15 ps after the edge
+(``-min -15``), which the clock-to-output delay of a flop at the fast corner
+covers, and the partition inputs take those 15 ps as their minimum input
+delay (``-min 15``). The top-level wire only adds to it.
+
+Partition constraints
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay max / min (ps)
+     - Output delay max / min (ps)
+   * - Slice: ``rst_n``, ``test_mode``, ``smp_*``, ``ref_*``
+     - ``clk``
+     - 650 / 15
+     -
+   * - Slice: ``score_*``
+     - ``clk``
+     -
+     - 750 / -15
+   * - Feed: ``rst_n``, ``test_mode``, ``cap_*``, ``gen_*``, ``rd_*`` inputs
+     - ``clk``
+     - 650 / 15
+     -
+   * - Feed: ``smp_w_*``, ``smp_e_*``, ``ref_w_*``, ``ref_e_*``, ``cap_*``,
+       ``gen_*``, ``rd_*`` outputs
+     - ``clk``
+     -
+     - 750 / -15
+   * - Feed: ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser``,
+       ``s_axis_tready``
+     - ``fe_clk``
+     - 2400 / 0
+     - 2400 / 0
+   * - Scan ports of either partition
+     - their chain's clock
+     - 700 / 0 (``clk``), 2400 / 0 (``fe_clk``)
+     - 700 / 0 (``clk``), 2400 / 0 (``fe_clk``)
+
+Every partition input is driven by ``BUFx4_ASAP7_75t_L`` and every output
+carries 10 fF, as at the top's own ports.
+
+The sample stream runs from the west die edge to the feed on top-level wire
+only. The top's budget leaves the front end 1800 ps of the 4069 ps
+``fe_clk`` cycle on both the inputs and ``s_axis_tready``. Another 600 ps are
+given to the top-level wire along the centre channel, which makes 2400 ps at
+the feed's pins and leaves the feed 1639 ps inside.
+
+The scan ports connect the top's scan ports straight to the partitions'. In
+functional mode they carry 40% of the clock outside the top (400 ps on
+``clk``, 1628 ps on ``fe_clk``) and at most 300 ps of top-level wire, which
+gives the 700 ps above. Each chain starts and ends next to its own ports.
+
+Scan shift
+----------
+
+In shift mode every clock runs at 10 ns. The top gives each timed port 40% of
+that period outside, 4000 ps. The partitions add 1000 ps for the top-level
+wire, so all their ports have 5000 ps of input and output delay with a
+minimum of 0. Scan enable and test mode are held at 1 by case analysis and
+are not timed.
+
+Static and asynchronous inputs
+------------------------------
+
+These inputs have no budget against a clock. Each is bounded instead by
+``set_max_delay -ignore_clock_latency``, with its hold check removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Bound (ps)
+     - Reason
+   * - ``scan_en`` at a partition
+     - 600
+     - held low in functional use. The bound keeps its buffer tree to all
+       scan flops within one cycle together with 400 ps at the top.
+   * - ``scan_en`` at the top
+     - 1000
+     - as above, from the top's port.
+   * - ``rst_n``, ``fe_rst_n``, ``cfg_rst_n`` at the top, ``fe_rst_n`` at
+       the feed
+     - 1000
+     - asserted asynchronously. They reach only the first stages of
+       ``ncs_reset_sync``.
+   * - First stages of ``ncs_sync`` and ``ncs_reset_sync``, FIFO words, ring
+       copy and status words
+     - 1000
+     - clock-domain crossings. The bound keeps the skew of a Gray pointer or
+       a held word within one core cycle.
+
+The partitions' own ``rst_n`` comes from a distribution register in the top
+and is timed like any other input.
+
+Checking the budgets
+--------------------
+
+The top is timed with the partitions as macros from the Liberty views of
+their placed databases, so it checks its own 400 ps segment and the port
+budgets of the top ports. You can check the whole cycle only by timing the
+levels flat, which is done once every level is routed. A partition that
+misses its 220 ps output or 320 ps input segment shows up in its own placed
+timing report under ``build/flow/<level>/reports``.

@@ -1,0 +1,5 @@
+# Feed scan chains
+
+source $::env(NCS_FLOW)/lib/scan.tcl
+scan_stitch {clk clk clk clk clk fe_clk}
+global_connect

@@ -1,0 +1,63 @@
+# Partition views for the top level
+
+# Load one corner only
+# With several corners loaded, every view gets the slow corner's clock to
+# output, which hides hold misses at the top.
+set corner $::env(NCS_CORNER)
+set tag [dict get {slow SS typical TT fast FF} $corner]
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach file [concat [glob $platform/lib/NLDM/asap7sc7p5t_*_LVT_${tag}_*.lib*] [glob $platform/lib/NLDM/asap7sc7p5t_*_SLVT_${tag}_*.lib*]] {
+  if {![string match *FAKE* $file]} {
+    read_liberty $file
+  }
+}
+foreach file $::env(NCS_EXTRA_LIBS) {
+  read_liberty $file
+}
+read_db $::env(NCS_DATABASE)
+set design [[ord::get_db_block] getName]
+
+# Read the constraints without the clock ports' driver
+# write_timing_model counts that driver into every arc of the view.
+set ::ncs_timing_views 1
+read_sdc $::env(NCS_SDC)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# Write the Liberty view of this corner, and the abstract once
+write_timing_model -library_name ${design}_$corner $::env(NCS_VIEWS)/${design}_$corner.lib
+if {$corner eq "slow"} {
+  set lef $::env(NCS_VIEWS)/$design.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+}
+
+# Open the pin edges of the obstructions
+# The blocked layers reach the die edge where the M5 straps end, and would
+# cover the signal pins there. Pull every obstruction 0.2 um back from the
+# edge, so the top reaches each pin from outside the partition.
+if {$corner eq "slow"} {
+  set die [[ord::get_db_block] getDieArea]
+  set micron [expr {double([[ord::get_db] getDbuPerMicron])}]
+  set right [expr {[$die xMax] / $micron - 0.2}]
+  set top [expr {[$die yMax] / $micron - 0.2}]
+  set handle [open $lef]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set inside 0
+  set result {}
+  foreach line $lines {
+    if {[string trim $line] eq "OBS"} {
+      set inside 1
+    } elseif {[string trim $line] eq "END"} {
+      set inside 0
+    }
+    if {$inside && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+      set line [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent [expr {max($x0, 0.2)}] [expr {max($y0, 0.2)}] [expr {min($x1, $right)}] [expr {min($y1, $top)}]]
+    }
+    lappend result $line
+  }
+  set handle [open $lef w]
+  puts -nonewline $handle [join $result "\n"]
+  close $handle
+}
+puts "Views of $design written for the $corner corner"

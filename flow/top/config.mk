@@ -1,0 +1,45 @@
+# Uddevalla-NCS top level
+
+include $(dir $(lastword $(MAKEFILE_LIST)))/../lib/asap7.mk
+
+export DESIGN_NAME = ncs_top
+export DESIGN_NICKNAME = top
+
+# The partitions enter as port lists cut from their sources, and their
+# Liberty views make them black boxes.
+export VERILOG_FILES = $(NCS_ROOT)/rtl/pkg/ncs_pkg.sv \
+                       $(wildcard $(NCS_ROOT)/rtl/common/*.sv) \
+                       $(NCS_ROOT)/build/flow/top/ports/ncs_slice.sv \
+                       $(NCS_ROOT)/build/flow/top/ports/ncs_feed.sv \
+                       $(wildcard $(NCS_ROOT)/rtl/top/*.sv)
+export SDC_FILE = $(NCS_ROOT)/constraints/ncs_top_func.sdc
+
+# Partitions as macros, with the views of their placed databases
+# The variant NCS_BLACKBOXES = 1 synthesises without the views, for early
+# checks of the constraints on the netlist alone.
+ifeq ($(NCS_BLACKBOXES),1)
+export SYNTH_BLACKBOXES = ncs_slice ncs_feed
+else
+export ADDITIONAL_LEFS += $(NCS_ROOT)/build/flow/slice/views/ncs_slice.lef \
+                          $(NCS_ROOT)/build/flow/feed/views/ncs_feed.lef
+export ADDITIONAL_LIBS += $(NCS_ROOT)/build/flow/slice/views/ncs_slice_slow.lib \
+                          $(NCS_ROOT)/build/flow/feed/views/ncs_feed_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(NCS_RAM).lib \
+                        $(NCS_ROOT)/build/flow/slice/views/ncs_slice_fast.lib \
+                        $(NCS_ROOT)/build/flow/feed/views/ncs_feed_fast.lib
+endif
+
+# Floorplan
+export DIE_AREA = 0 0 410.64 206.4
+export CORE_AREA = 2.16 2.16 408.48 204.24
+export FOOTPRINT_TCL = $(NCS_FLOW)/top/pins.tcl
+export MACRO_PLACEMENT_TCL = $(NCS_FLOW)/top/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(NCS_FLOW)/top/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(NCS_FLOW)/top/post_global_place.tcl
