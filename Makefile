@@ -155,6 +155,11 @@ endef
 
 $(foreach level,slice feed top,$(eval $(call early_rule,$(level))))
 
+# Every check that CI runs
+.PHONY: test
+test:
+	bash scripts/ci.sh
+
 signoff:
 	@echo "make signoff: the routed levels and the sign-off run are not built yet."
 	@exit 1

@@ -41,26 +41,14 @@ step lock signoff lock
 
 for level in ncs_slice ncs_feed ncs_top; do
   step "$level-function" verdict build/ci/$level-function.log run signoff/$level.toml -j "$cores" \
-    --only lock,design,bench --out build/ci/$level-function
+    --only lock,design,bench,coverage,mutants --out build/ci/$level-function
 done
 
-if [ -f Makefile ] && grep -q '^ci-place:' Makefile; then
-  step slice-place make ci-place NUM_CORES="$cores"
-else
-  step slice-place false
-fi
+# Place the slice through global placement and hold every level's constraints
+step early make ci-early NUM_CORES="$cores"
 
-if [ -f Makefile ] && grep -q '^ci-early:' Makefile; then
-  step early make ci-early NUM_CORES="$cores"
-else
-  step early false
-fi
-
-if [ -f Makefile ] && grep -q '^ci-floorplan:' Makefile; then
-  step floorplan-targets make ci-floorplan
-else
-  step floorplan-targets false
-fi
+# Hold the placed slice to the floorplan and scan targets
+step floorplan-targets make ci-floorplan NUM_CORES="$cores"
 
 echo
 if [ "$failed" -gt 0 ]; then
