@@ -29,9 +29,10 @@ Runs that do not exist yet are marked as planned.
        c_init from that symbol. The window is placed so that this symbol and
        the SSS fit over the whole lag window, and the lag window is limited to
        what fits.
-     - planned: bench runs that confirm a real cell in each of the four
-       configurations at both ends of the lag window, and a cell outside the
-       window that is not confirmed
+     - bench runs ``fdd`` and ``tdd`` (cases ``fdd_normal``,
+       ``fdd_extended``, ``tdd_normal``, ``tdd_extended``): a real cell
+       confirmed at both ends of each lag range, and a stronger cell outside
+       the window left unconfirmed
    * - R2
      - The sorter kept eight (group, timing, lag) entries and allowed repeats.
        One lag step keeps about 81% of the peak power, so a strong cell took
@@ -39,8 +40,8 @@ Runs that do not exist yet are marked as planned.
      - high
      - One entry per cell-ID group, replaced only by a better sum for that
        group, with its lag and frame timing.
-     - planned: bench run with two strong cells and a third 6 dB down, all
-       three reported once each
+     - bench run ``reset_cfg`` (case ``three_cells``): all three reported,
+       each once
    * - R3
      - One reset alone corrupted a crossing. ``fe_rst_n`` alone moved the
        FIFO write pointer, so the core read 11 stale beats and every capture
@@ -51,8 +52,9 @@ Runs that do not exist yet are marked as planned.
        sides are held in reset while either reset is active. The sample
        counter is invalid until the next ``s_axis_tuser``. The core reloads
        the ring registers after its reset. Every reset is at least 40 ns long.
-     - planned: bench runs with each reset alone in mid-traffic and all
-       together, at 40 ns, in each cycle of a FIFO and a ring transfer, from a
+     - bench runs ``reset_core``, ``reset_fe``, ``reset_cfg`` and
+       ``reset_all``: each reset alone in mid-traffic and all together, at
+       40 ns, swept over each cycle of a FIFO and a ring transfer, from a
        random start, with an access in the first cycle after release
    * - R4
      - All passes of one occurrence need 33 words when the lag is off a word
@@ -63,9 +65,8 @@ Runs that do not exist yet are marked as planned.
      - The first word of each occurrence is read once while the other
        occurrence is correlated and held for all of its passes. One lead-in
        cycle before a sweep lies outside the measured interval.
-     - planned: workload run at lags off a word boundary printing
-       ``cycles_per_lag`` of at most 1,344, with every result compared with
-       the model
+     - bench run ``workload``: 8-lag windows off word boundaries print
+       ``FIGURE cycles_per_lag 1344``, and every result matches the model
    * - R5
      - The result fields (tag, cell ID, timing, 10-bit lag, 25-bit pair score,
        24-bit CRS score, flags) need at least 71 bits on a 64-bit port.
@@ -73,7 +74,8 @@ Runs that do not exist yet are marked as planned.
      - Each cell takes two beats, an identity beat and a score beat, at full
        width.
      - the result tables of the interface specification, which fill 64 bits
-       per beat. Planned: bench checks of both beats against the model.
+       per beat, and every bench run, which checks both beats of every cell
+       against the model
    * - R6
      - ``LANES`` other than 4 broke the plan. Five lanes had no fifth macro and
        no fifth write enable, and a fifth enable made the write bus 81 bits.
@@ -82,8 +84,8 @@ Runs that do not exist yet are marked as planned.
      - The write bus selects macros, not lanes, and stays 80 bits. A fifth
        lane's words are spread over the four macros. ``LANES`` is 4 or 5,
        whichever brings the slice nearer 20,000 cells.
-     - planned: trial synthesis record of the slice cells at each lane count
-       tried, and the bench at the chosen ``LANES``
+     - run record ``runs/slice-lanes.rst`` (20,409 cells at four lanes,
+       24,921 at five), and every bench run at ``LANES`` = 4
    * - R7
      - Skipping regeneration when the PSS identity is unchanged trusted stale
        stores. After a core reset during a generation, or after scan shift,
@@ -92,8 +94,9 @@ Runs that do not exist yet are marked as planned.
      - A references-valid flag gates the skip. A core reset, ``test_mode``
        and the start of a generation clear it, and the end of a generation
        sets it.
-     - planned: bench run with a core reset during an SSS generation followed
-       by a candidate with the same PSS identity
+     - bench run ``reset_core``: a core reset during an SSS generation, then
+       a candidate with the same PSS identity, with the model's results. The
+       scan-shift half is not run, because the bench holds ``test_mode`` at 0.
    * - R8
      - Out-of-range command fields deadlocked or misread. A position above
        38,399 was never reached, so two such commands held both capture sets
@@ -101,8 +104,8 @@ Runs that do not exist yet are marked as planned.
      - medium
      - Field ranges are stated, positions are taken modulo 38,400, and an
        out-of-range command gets one flagged result and holds no set.
-     - planned: bench run with each field out of range, each followed by a
-       good command that completes
+     - bench run ``errors`` (case ``bad_fields``): each field out of range,
+       followed by a good command that completes
    * - R9
      - The SRAM view has one corner, so its 50 ps hold applies at FF, where a
        flip-flop's clock to output is about 30 ps. With 10 ps of uncertainty
@@ -154,8 +157,9 @@ found three more cases.
        windows of the set are captured again once the counter is valid and
        reaches them, and the top sees only the later ``cap_done``. A set whose
        windows were both complete before the reset is not affected.
-     - planned: bench run with ``fe_rst_n`` during a capture, giving the
-       model's results for that candidate
+     - bench run ``reset_fe`` (case ``resets``): ``fe_rst_n`` in the middle
+       of the A window, both windows captured a frame later, results equal to
+       the model's
    * - S2
      - Occurrence A was not tied to the command. Taking the first window to
        pass on the counter as A, a command accepted after its A window had
@@ -165,8 +169,9 @@ found three more cases.
      - Occurrence A is the SSS occurrence of the commanded PSS position and B
        is 19,200 samples later. Whichever passes first on the counter is
        captured first, and the frame timing is always reported relative to A.
-     - planned: bench run with a command accepted after its A window has
-       passed, so that B is captured first
+     - bench run ``errors`` (case ``b_first``): the command is accepted after
+       its A window has passed, B is captured first, and the results match
+       the model
    * - S3
      - A core reset reset the FIFO read side and the capture control while
        the front-end side still showed ``s_axis_tready`` high for the cycles
@@ -178,6 +183,6 @@ found three more cases.
        ``s_axis_tready`` first. An acknowledge returns to ``clk``, and only
        then is the core side of the capture path reset. Release is immediate
        on the core side and follows the synchroniser on the ``fe_clk`` side.
-     - planned: bench runs with ``rst_n`` in mid-traffic and in each cycle of
-       a FIFO transfer, checking that ``s_axis_tready`` is low while the
-       feed is in reset and that later results match the model
+     - bench runs ``reset_core`` and ``reset_all``: ``rst_n`` in mid-traffic
+       and in each cycle of a FIFO transfer, with ``s_axis_tready`` checked
+       low while the feed is in reset and later results matching the model
