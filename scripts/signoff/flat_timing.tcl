@@ -1,0 +1,174 @@
+# Flat timing across the partitions and the top
+
+set root [file normalize [file join [file dirname [info script]] ../..]]
+set script [file normalize [info script]]
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set inputs [expr {[info exists ::env(NCS_FLAT_INPUTS)] ? $::env(NCS_FLAT_INPUTS) : "final"}]
+set out [expr {[info exists ::env(NCS_OUT)] ? $::env(NCS_OUT) : "$root/build/own/flat_timing/$inputs"}]
+set partitions {u_slice0 slice u_slice1 slice u_slice2 slice u_slice3 slice u_feed feed}
+
+proc setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc netlist_of {level} {
+  if {$::inputs eq "placed"} {
+    return $::out/$level.v
+  }
+  return [setting NCS_[string toupper $level]_NETLIST $::root/build/so/${level}_full/layout/final.v]
+}
+
+proc spef_of {level corner} {
+  return [setting NCS_[string toupper $level]_SPEF_[string toupper $corner] \
+    $::root/build/so/${level}_full/parasitics/$corner.spef]
+}
+
+# Run one mode at one corner
+# One corner is loaded in each session, so that the fast corner's checks
+# never see the slow corner's Liberty.
+if {[info exists ::env(NCS_RUN)]} {
+  lassign $::env(NCS_RUN) mode corner check
+  set library [dict get {slow SS fast FF} $corner]
+  foreach file [lsort [glob -nocomplain $flow_home/platforms/asap7/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT,RVT}_${library}_nldm_*.lib*]] {
+    if {![string match *FAKE* $file]} {
+      read_liberty $file
+    }
+  }
+  read_liberty $flow_home/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+  foreach level {slice feed top} {
+    read_verilog [netlist_of $level]
+  }
+  link_design ncs_top
+
+  if {$inputs eq "final"} {
+    dict for {instance level} $partitions {
+      read_spef -path $instance [spef_of $level $corner]
+    }
+    read_spef [spef_of top $corner]
+    set ::clock_tree_built 1
+  } else {
+    puts "flat_timing: no parasitics and ideal clocks on the placed netlists"
+  }
+  read_sdc $root/constraints/ncs_top_$mode.sdc
+
+  # Tighten one input in the self-test
+  if {[setting NCS_SELFTEST 0] eq "1"} {
+    puts "flat_timing: self-test, cmd_data arrives 2 ns after clk"
+    set_input_delay -clock clk -max 2000 [get_ports cmd_data*]
+  }
+
+  set path_delay [dict get {setup max hold min} $check]
+  report_checks -path_delay $path_delay -group_path_count 5 -format end > $out/${mode}_${corner}_$check.rpt
+  report_checks -path_delay $path_delay -fields {slew capacitance} >> $out/${mode}_${corner}_$check.rpt
+  set slack [sta::time_sta_ui [sta::worst_slack_cmd $path_delay]]
+  set violations [sta::endpoint_violation_count $path_delay]
+
+  # Judge the self-test by the planted paths alone
+  # Other paths may fail on the placed netlists, and must not pass it.
+  if {[setting NCS_SELFTEST 0] eq "1"} {
+    set paths [find_timing_paths -from [get_ports cmd_data*] -path_delay $path_delay]
+    set slack [get_property [lindex $paths 0] slack]
+    set violations [llength [find_timing_paths -from [get_ports cmd_data*] -path_delay $path_delay \
+      -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]]
+    puts "flat_timing: self-test, worst slack from cmd_data $slack"
+  }
+  puts "RESULT $mode $corner $check [format %.1f $slack] $violations"
+  exit 0
+}
+
+# Write the placed netlists for a trial without parasitics
+file mkdir $out
+set missing {}
+if {$inputs eq "placed"} {
+  puts "flat_timing: trial on the placed netlists"
+  foreach level {slice feed top} {
+    set database [setting NCS_[string toupper $level]_DATABASE \
+      $root/build/flow/$level/results/asap7/$level/base/3_place.odb]
+    if {![file exists $database]} {
+      lappend missing $database
+      continue
+    }
+    set writer [open $out/write_$level.tcl w]
+    puts $writer "read_db $database\nwrite_verilog $out/$level.v"
+    close $writer
+    if {[catch {exec openroad -no_init -exit -threads 1 $out/write_$level.tcl > $out/write_$level.log 2>@1} error]} {
+      puts "flat_timing: writing the $level netlist failed: $error"
+      lappend missing $out/$level.v
+    }
+  }
+}
+
+# Check that every input exists
+foreach level {slice feed top} {
+  lappend needed [netlist_of $level]
+  if {$inputs eq "final"} {
+    foreach corner {slow fast} {
+      lappend needed [spef_of $level $corner]
+    }
+  }
+}
+foreach mode {func shift} {
+  lappend needed $root/constraints/ncs_top_$mode.sdc
+}
+foreach file $needed {
+  if {![file exists $file] && $file ni $missing} {
+    lappend missing $file
+  }
+}
+if {[llength $missing]} {
+  foreach file $missing {
+    puts "flat_timing: missing input $file"
+  }
+  puts "FLAT TIMING FAIL: [llength $missing] inputs are missing"
+  exit 1
+}
+
+# Time each mode, setup at the slow corner and hold at the fast one
+set runs [setting NCS_FLAT_RUNS {func slow setup func fast hold shift slow setup shift fast hold}]
+set broken 0
+set negative 0
+foreach {mode corner check} $runs {
+  puts "flat_timing: $mode, $check at the $corner corner"
+  set log $out/${mode}_${corner}_$check.log
+  catch {exec env NCS_RUN=[list $mode $corner $check] NCS_OUT=$out NCS_FLAT_INPUTS=$inputs \
+    sta -no_init -exit $script > $log 2>@1}
+  set result ""
+  set handle [open $log]
+  foreach line [split [read $handle] \n] {
+    if {[string match "RESULT *" $line]} {
+      set result [lrange $line 1 end]
+    }
+  }
+  close $handle
+  if {[llength $result] != 5 || ![string is double -strict [lindex $result 3]]} {
+    puts "flat_timing: $mode $corner $check could not be timed, see $log"
+    set broken 1
+    continue
+  }
+  lassign $result mode corner check slack violations
+  puts [format "flat_timing: %-5s %-4s %-5s worst slack %8.1f ps, %d failing endpoints" $mode $corner $check $slack $violations]
+  if {$slack < 0} {
+    set negative 1
+  }
+}
+
+if {$inputs eq "placed"} {
+  puts "flat_timing: placed netlists without parasitics, not a sign-off result"
+}
+if {[setting NCS_SELFTEST 0] eq "1"} {
+  if {!$broken && $negative} {
+    puts "flat_timing: SELF-TEST PASS, the late input was caught"
+    exit 0
+  }
+  puts "flat_timing: SELF-TEST FAIL, the late input was not caught"
+  exit 1
+}
+if {$broken || $negative} {
+  puts "FLAT TIMING FAIL"
+  exit 1
+}
+puts "FLAT TIMING PASS"
