@@ -54,6 +54,7 @@ if {[info exists ::env(NCS_RUN)]} {
     puts "flat_timing: no parasitics and ideal clocks on the placed netlists"
   }
   read_sdc $root/constraints/ncs_top_$mode.sdc
+  read_sdc $root/constraints/ncs_top_flat.sdc
 
   # Tighten one input in the self-test
   if {[setting NCS_SELFTEST 0] eq "1"} {
@@ -114,6 +115,7 @@ foreach level {slice feed top} {
 foreach mode {func shift} {
   lappend needed $root/constraints/ncs_top_$mode.sdc
 }
+lappend needed $root/constraints/ncs_top_flat.sdc
 foreach file $needed {
   if {![file exists $file] && $file ni $missing} {
     lappend missing $file
