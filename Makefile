@@ -21,9 +21,9 @@ reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
 logs = $(BUILD)/$(1)/logs/asap7/$(1)/base
 openroad = env NCS_FLOW=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads $(NUM_CORES)
 
-# Views of the placed partitions for the top
-SLICE_VIEWS := $(BUILD)/slice/views
-FEED_VIEWS := $(BUILD)/feed/views
+# Hand-off views of the routed partitions for the top
+SLICE_VIEWS := $(BUILD)/slice/handoff
+FEED_VIEWS := $(BUILD)/feed/handoff
 extra_libs_slice := $(RAM_LIB)
 extra_libs_feed := $(RAM_LIB)
 extra_libs_top := $(RAM_LIB) $(SLICE_VIEWS)/ncs_slice_slow.lib $(FEED_VIEWS)/ncs_feed_slow.lib
@@ -34,7 +34,8 @@ all: top-place
 
 help:
 	@echo "Levels: slice feed top. Targets per level: LEVEL-synth LEVEL-floorplan LEVEL-place LEVEL-report LEVEL-image."
-	@echo "Partition views for the top: slice-views feed-views."
+	@echo "After placement: LEVEL-cts LEVEL-grt LEVEL-route LEVEL-final LEVEL-routed-image, each from the stage before."
+	@echo "Hand-off views of the routed partitions for the top: slice-views feed-views."
 	@echo "CI: ci-place ci-early ci-floorplan (check-floorplan check-floorplan-selftest). Early sign-off: LEVEL-early."
 	@echo "Sign-off: signoff."
 
@@ -90,21 +91,51 @@ $(foreach level,slice feed top,$(eval $(call place_rule,$(level))))
 
 images: slice-image feed-image top-image
 
-# Views of a placed partition, one session a corner
+# Clock tree, routing and GDS, one stage at a time
+# Each stage starts from the database that the stage before it saved, so a
+# changed stage is run again from there.
+define route_rule
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-routed-image
+$(1)-cts:
+	$$(call orfs,$(1)) DONT_USE_CELLS='$$(DONT_USE)' do-cts
+
+$(1)-grt:
+	$$(call orfs,$(1)) DONT_USE_CELLS='$$(DONT_USE)' do-grt
+
+$(1)-route:
+	$$(call orfs,$(1)) DONT_USE_CELLS='$$(DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(1)-final:
+	$$(call orfs,$(1)) DONT_USE_CELLS='$$(DONT_USE)' do-finish do-gds
+
+$(1)-routed-image:
+	env NCS_DATABASE=$$(call results,$(1))/6_final.odb NCS_SHAPES=$$(call reports,$(1))/final_shapes.txt \
+	  $$(openroad) $$(CURDIR)/flow/lib/layout_shapes.tcl
+	$$(PYTHON_EXE) $$(CURDIR)/flow/lib/layout_image.py $$(call reports,$(1))/final_shapes.txt $$(CURDIR)/runs/$(1)_routed.png
+endef
+
+$(foreach level,slice feed top,$(eval $(call route_rule,$(level))))
+
+# Hand-off views of a routed partition, one session a corner
+# The Liberty views are timed on the extracted wires of the final database.
 define views_rule
 .PHONY: $(1)-views
-$(1)-views: $(BUILD)/$(1)/views/ncs_$(1)_slow.lib
+$(1)-views: $(BUILD)/$(1)/handoff/ncs_$(1)_slow.lib
 
-$(BUILD)/$(1)/views/ncs_$(1)_slow.lib: $(call results,$(1))/3_place.odb
-	mkdir -p $(BUILD)/$(1)/views
+$(BUILD)/$(1)/handoff/ncs_$(1)_slow.lib: $(call results,$(1))/6_final.odb
+	mkdir -p $(BUILD)/$(1)/handoff
+	env NCS_DATABASE=$$< NCS_SPEF=$(BUILD)/$(1)/handoff/ncs_$(1).spef $$(openroad) $$(CURDIR)/flow/lib/extract.tcl
 	for corner in slow typical fast; do \
-	  env NCS_DATABASE=$$< NCS_SDC=$$(CURDIR)/constraints/ncs_$(1)_func.sdc \
-	    NCS_CORNER=$$$$corner NCS_VIEWS=$(BUILD)/$(1)/views NCS_EXTRA_LIBS='$$(extra_libs_$(1))' \
+	  env NCS_DATABASE=$$< NCS_SDC=$$(CURDIR)/constraints/ncs_$(1)_func.sdc NCS_SPEF=$(BUILD)/$(1)/handoff/ncs_$(1).spef \
+	    NCS_CORNER=$$$$corner NCS_VIEWS=$(BUILD)/$(1)/handoff NCS_EXTRA_LIBS='$$(extra_libs_$(1))' \
 	    $$(openroad) $$(CURDIR)/flow/lib/abstract.tcl || exit 1; \
 	done
+	cp $(call results,$(1))/6_final.v $(BUILD)/$(1)/handoff/ncs_$(1).v
+	cp $(call results,$(1))/6_final.sdc $(BUILD)/$(1)/handoff/ncs_$(1).sdc
+	cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/handoff/ncs_$(1).gds
 
-$(call results,$(1))/3_place.odb:
-	$$(MAKE) --no-print-directory $(1)-place
+$(call results,$(1))/6_final.odb:
+	$$(MAKE) --no-print-directory $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final
 endef
 
 $(eval $(call views_rule,slice))
@@ -160,6 +191,15 @@ $(foreach level,slice feed top,$(eval $(call early_rule,$(level))))
 test:
 	bash scripts/ci.sh
 
+# Every level from a clean build to GDS, then sign-off at each level
+# The partitions come first, because the top takes their hand-off views.
+# This takes hours, so it stays out of CI.
+SIGNOFF_OUT := $(CURDIR)/build/so
 signoff:
-	@echo "make signoff: the routed levels and the sign-off run are not built yet."
-	@exit 1
+	$(MAKE) --no-print-directory slice-clean feed-clean top-clean
+	$(MAKE) --no-print-directory slice-place slice-cts slice-grt slice-route slice-final slice-views
+	$(MAKE) --no-print-directory feed-place feed-cts feed-grt feed-route feed-final feed-views
+	$(MAKE) --no-print-directory top-place top-cts top-grt top-route top-final
+	signoff run signoff/ncs_slice.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/slice_full
+	signoff run signoff/ncs_feed.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/feed_full
+	signoff run signoff/ncs_top.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/top_full

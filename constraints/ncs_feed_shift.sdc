@@ -63,3 +63,13 @@ set_false_path -hold -from [get_ports fe_rst_n]
 set sync_first [get_cells -hierarchical */stage1*]
 set_max_delay 1000 -ignore_clock_latency -from [all_clocks] -to $sync_first
 set_false_path -hold -from [all_clocks] -to $sync_first
+
+# FIFO words
+# The sample FIFO's words cross from fe_clk to clk as in functional mode.
+# In shift both clocks come from the tester at 10 ns, but their trees differ
+# by about 100 ps, and the read register captures a word only through its
+# functional input, which scan enable deselects. Bound them as in
+# functional mode.
+set fifo_words [get_cells -hierarchical *fifo/memory*]
+set_max_delay 1000 -ignore_clock_latency -from $fifo_words -to [get_clocks clk]
+set_false_path -hold -from $fifo_words -to [get_clocks clk]

@@ -69,3 +69,16 @@ set_false_path -hold -from [get_ports {rst_n fe_rst_n cfg_rst_n}]
 set sync_first [get_cells -hierarchical */stage1*]
 set_max_delay 1000 -ignore_clock_latency -from [all_clocks] -to $sync_first
 set_false_path -hold -from [all_clocks] -to $sync_first
+
+# Ring crossing held data
+# The register copy and the status word cross between cfg_clk and clk as in
+# functional mode. In shift both clocks come from the tester at 10 ns, but
+# their trees differ, and the capturing registers take a word only through
+# their functional inputs, which scan enable deselects. Bound them as in
+# functional mode.
+set copy [get_cells -hierarchical *u_ring_cdc/copy_data*]
+set_max_delay 1000 -ignore_clock_latency -from $copy -to [get_clocks clk]
+set_false_path -hold -from $copy -to [get_clocks clk]
+set status [get_cells -hierarchical *u_ring_cdc/status_data*]
+set_max_delay 1000 -ignore_clock_latency -from $status -to [get_clocks cfg_clk]
+set_false_path -hold -from $status -to [get_clocks cfg_clk]

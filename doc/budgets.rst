@@ -50,6 +50,24 @@ For hold, a partition output must not change until 15 ps after the edge
 covers, and the partition inputs take those 15 ps as their minimum input
 delay (``-min 15``). The top-level wire only adds to it.
 
+Clock insertion
+---------------
+
+Each partition builds its own clock tree, and both kinds are built to one
+target insertion delay of 225 ps at the slow corner, counted from the
+partition's ``clk`` pin to the mean clock arrival at its registers. The
+slice's tree alone is about 170 ps, so it is padded with buffers between the
+pin and its first stage. The feed's tree meets the target unpadded. The top
+hangs every partition ``clk`` pin on its own tree 225 ps ahead of the mean
+arrival at its own registers, so the registers of all levels switch
+together and the segments above hold at every level.
+
+Inside each partition the SRAM clock pins are hung on the register tree
+about 40 ps ahead of the registers. The SRAM view asks 50 ps of hold at
+every corner, and a flop gives only about 30 ps of clock to output at FF,
+so the early clock takes the place of hold buffers on the SRAM inputs. The
+read path gains the 40 ps, and the SRAM input setup can spare them.
+
 Partition constraints
 ---------------------
 

@@ -135,10 +135,12 @@ Power
 -----
 
 The block has one supply, ``VDD``, and one ground, ``VSS``, with no power
-domains and no switched supply. The block's supply pins are its M9 straps. The
-grid assumes that the chip feeds each rail from bumps on a 50 um pitch, about
-30 per rail over the planned 392 x 192 um outline, and the IR drop is computed
-with the sources at the M9 strap points under each bump pad. The block's own
+domains and no switched supply. The block's supply pins are its M9 straps,
+1.6 um wide on a 24 um pitch per rail. The grid assumes that the chip feeds
+each rail from 16 um bump pads on a 50 um grid, 32 per rail over the
+410.64 x 206.4 um outline. ``VDD`` bumps stand at x = 25 + 50i and
+y = 25 + 50j um, and ``VSS`` bumps 25 um further in both directions. The IR
+drop is computed with the sources at the M9 strap points under each pad. The block's own
 static IR drop stays within 3% per rail (2.25% in the top's grid and 0.75%
 inside a partition), with every SRAM taken at 3 mW. Any drop above M9 belongs
 to the chip. The block's power at the testbench's workload is planned for the
@@ -203,7 +205,10 @@ after test before you send commands.
 Views handed over
 -----------------
 
-All views are planned. The Makefile builds them from a clean checkout.
+The Makefile builds every view from a clean checkout. Each partition's
+views are written from its routed database by ``make slice-views`` and
+``make feed-views``, one OpenROAD session a corner, with the partition's
+constraints read without port drivers. The top's own views are planned.
 
 .. list-table::
    :header-rows: 1

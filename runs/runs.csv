@@ -3,3 +3,12 @@ slice-floorplan-0,slice,floorplan repair,-4596,-14951294,not run,not run,not run
 slice-place-1,slice,detailed placement,0,0,not run,0,not run,11599
 feed-place-1,feed,detailed placement,0,0,not run,0,not run,19409
 top-place-1,top,detailed placement,0,0,not run,0,not run,84756
+partition-cts-1,slice,clock tree,0,0,14.6,not run,not run,11599
+partition-cts-1,feed,clock tree,0,0,12.9,not run,not run,19409
+partition-route-1,slice,detailed route (stopped),0,0,15.0,0,813,11599
+partition-route-1,feed,detailed route (DRT-0255),0.7,0,15.0,0,not run,19409
+slice-signoff-1,slice,GDS,46.0,0,1.5,0,0,11599
+top-cts-1,top,global route,-4.9,-4.9,15.0,0,not run,84756
+feed-signoff-1,feed,GDS,24.5,0,-18.1,0,0,19409
+feed-signoff-2,feed,GDS,24.5,0,3.2,0,0,19409
+top-signoff-1,top,GDS,43.8,0,-180.5,0,0,84756

@@ -49,8 +49,36 @@ sdc = ["constraints/ncs_feed_shift.sdc"]
 name = "fakeram_256x64"
 model = ["rtl/model/fakeram_256x64.v"]
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the feed has no clock gate and no logic that test mode changes, so nothing reads the port. It stays in the port list so that every level has the same test ports, driven from the top's test_mode."
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray_q", "u_fifo.write_binary_q[3]", "u_fifo.read_gray_q", "u_fifo.read_binary_q[3]"]
+reason = "Gray pointers of the sample FIFO, each through a two-flop ncs_sync into the other clock. Synthesis merges the top bit of each binary pointer with the equal top bit of its Gray pointer, so that register carries it."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.memory"]
+to = ["u_fifo.rd_data"]
+reason = "FIFO words are written on fe_clk and read on clk only once the synchronised write pointer covers them. The writer does not overwrite a word before the synchronised read pointer has passed it."
+
+[[crossing]]
+scheme = "reset"
+from = ["fe_rst_n"]
+to = ["u_reset.u_fe_rst_core.stage1", "u_reset.u_fe_rst_fe.stage1"]
+reason = "front-end reset pin, asserted asynchronously and released through ncs_reset_sync in clk and in fe_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.core_rst_n", "u_reset.front_end_held"]
+reason = "the core reset, registered at the pin, enters fe_clk through ncs_reset_sync, and the front end's reset hold returns to clk through ncs_sync as the acknowledge"

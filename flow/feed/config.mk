@@ -28,3 +28,8 @@ export MAX_ROUTING_LAYER = M5
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(NCS_FLOW)/feed/post_global_place.tcl
+
+# Clock tree
+# The feed and the slice clock their registers at the same mean delay after
+# the clk pin (slow corner), so that the top balances all five pins alike.
+export NCS_CLOCK_INSERTION_PS = 225

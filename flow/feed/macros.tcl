@@ -25,11 +25,11 @@ set bottom [expr {[$core yMin] / $micron}]
 set top [expr {[$core yMax] / $micron}]
 set width 16.72
 set height 42.0
-set row 0.27
 set site 0.054
 set channel 17.28
-set upper [expr {$bottom + floor(($top - $height - $bottom) / $row) * $row}]
-set lower [expr {$upper - ceil(($height + 0.54) / $row) * $row}]
+source $::env(NCS_FLOW)/lib/macro_grid.tcl
+set upper [track_row [expr {$top - $height}] $bottom]
+set lower [track_row [expr {$upper - $height - 0.54}] $bottom]
 set columns [list \
   $left \
   [expr {$left + $width + $channel}] \

@@ -21,8 +21,14 @@ set design [[ord::get_db_block] getName]
 # write_timing_model counts that driver into every arc of the view.
 set ::ncs_timing_views 1
 read_sdc $::env(NCS_SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# Time a routed database on its extracted wires
+if {[info exists ::env(NCS_SPEF)]} {
+  read_spef $::env(NCS_SPEF)
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Write the Liberty view of this corner, and the abstract once
 write_timing_model -library_name ${design}_$corner $::env(NCS_VIEWS)/${design}_$corner.lib

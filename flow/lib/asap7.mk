@@ -35,3 +35,16 @@ export REMOVE_ABC_BUFFERS = 1
 export SKIP_REPORT_METRICS = 1
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(NCS_FLOW)/lib/connect_supplies.tcl
+
+# Clock tree
+# Timing repair waits for the hook after the tree, which first reads the
+# constraints again so that the port budgets count from the built tree.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(NCS_FLOW)/lib/cts_pre.tcl
+export POST_CTS_TCL = $(NCS_FLOW)/lib/cts_post.tcl
+export NCS_SDC = $(SDC_FILE)
+
+# Hold at both corners, with margin for flat timing
+# Hold inside a block reads a few ps worse when the levels are timed flat.
+export HOLD_SLACK_MARGIN = 15

@@ -13,10 +13,13 @@ set offset [strap_offset $pitch 0.312]
 
 # Build M1 and M2 rails under M5 straps, which are the partition's supply pins
 # The top lands its M6 straps on these, so M5 is the highest layer used here.
+# The straps end at the core edge. Carried on to the die edge they would run
+# beside the M5 signal pins of the south edge, whose wires then break the
+# spacing and end-of-line rules against them.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset $offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset $offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

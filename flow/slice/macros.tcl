@@ -24,10 +24,10 @@ set bottom [expr {[$core yMin] / $micron}]
 set top [expr {[$core yMax] / $micron}]
 set width 16.72
 set height 42.0
-set row 0.27
 set site 0.054
-set upper [expr {$bottom + floor(($top - $height - $bottom) / $row) * $row}]
-set lower [expr {$bottom + floor(($upper - $height - $bottom) / $row) * $row}]
+source $::env(NCS_FLOW)/lib/macro_grid.tcl
+set upper [track_row [expr {$top - $height}] $bottom]
+set lower [track_row [expr {$upper - $height}] $bottom]
 set east [expr {$left + floor(($right - $width - $left) / $site) * $site}]
 
 place_macro -macro_name [dict get $macros 0] -location [list $left $lower] -orientation MY -exact

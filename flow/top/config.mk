@@ -14,19 +14,21 @@ export VERILOG_FILES = $(NCS_ROOT)/rtl/pkg/ncs_pkg.sv \
                        $(wildcard $(NCS_ROOT)/rtl/top/*.sv)
 export SDC_FILE = $(NCS_ROOT)/constraints/ncs_top_func.sdc
 
-# Partitions as macros, with the views of their placed databases
+# Partitions as macros, with the hand-off views of their routed databases
 # The variant NCS_BLACKBOXES = 1 synthesises without the views, for early
 # checks of the constraints on the netlist alone.
 ifeq ($(NCS_BLACKBOXES),1)
 export SYNTH_BLACKBOXES = ncs_slice ncs_feed
 else
-export ADDITIONAL_LEFS += $(NCS_ROOT)/build/flow/slice/views/ncs_slice.lef \
-                          $(NCS_ROOT)/build/flow/feed/views/ncs_feed.lef
-export ADDITIONAL_LIBS += $(NCS_ROOT)/build/flow/slice/views/ncs_slice_slow.lib \
-                          $(NCS_ROOT)/build/flow/feed/views/ncs_feed_slow.lib
+export ADDITIONAL_LEFS += $(NCS_ROOT)/build/flow/slice/handoff/ncs_slice.lef \
+                          $(NCS_ROOT)/build/flow/feed/handoff/ncs_feed.lef
+export ADDITIONAL_LIBS += $(NCS_ROOT)/build/flow/slice/handoff/ncs_slice_slow.lib \
+                          $(NCS_ROOT)/build/flow/feed/handoff/ncs_feed_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(NCS_RAM).lib \
-                        $(NCS_ROOT)/build/flow/slice/views/ncs_slice_fast.lib \
-                        $(NCS_ROOT)/build/flow/feed/views/ncs_feed_fast.lib
+                        $(NCS_ROOT)/build/flow/slice/handoff/ncs_slice_fast.lib \
+                        $(NCS_ROOT)/build/flow/feed/handoff/ncs_feed_fast.lib
+export ADDITIONAL_GDS = $(NCS_ROOT)/build/flow/slice/handoff/ncs_slice.gds \
+                        $(NCS_ROOT)/build/flow/feed/handoff/ncs_feed.gds
 endif
 
 # Floorplan
@@ -43,3 +45,15 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(NCS_FLOW)/top/post_global_place.tcl
+
+# Clock tree
+# The partitions clock their registers this long after their clk pins, and
+# their pins are hung on the top's tree that much ahead of its registers.
+# The top's own registers are padded to the partitions' delay plus about
+# 55 ps for the buffer and wire from the clk port to a partition pin, since
+# its tree alone is shorter than the partitions'.
+export NCS_PARTITION_INSERTION_PS = 225
+export NCS_CLOCK_INSERTION_PS = 280
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(NCS_FLOW)/top/final_report.tcl

@@ -25,12 +25,20 @@ lassign [master_size ncs_feed] feed_width feed_height
 set east [expr {$right - $slice_width}]
 set north [expr {$top - $slice_height}]
 set centre [expr {$left + $slice_width + $channel}]
+
+# Put the feed on the M4 and M5 track grids
+# Its west and east pins are on M4 and its south pins on M5, so its origin
+# must fall on both 48 nm track pitches, and on the 54 nm site for x.
+source $::env(NCS_FLOW)/lib/macro_grid.tcl
+set feed_x [expr {floor($centre / 0.432) * 0.432}]
+set feed_y [track_row [expr {$top - $feed_height}] $bottom]
+
 set places [dict create \
   u_slice0 [list $left $north R0] \
   u_slice1 [list $left $bottom MX] \
   u_slice2 [list $east $north R0] \
   u_slice3 [list $east $bottom MX] \
-  u_feed [list $centre [expr {$top - $feed_height}] R0]]
+  u_feed [list $feed_x $feed_y R0]]
 
 dict for {name place} $places {
   lassign $place x y orient
