@@ -10,33 +10,45 @@ confirms them on CRS and reports the eight cells on its result port. It is built
 banks and reference generation) and four instances of the correlator slice `ncs_slice`, 25
 `fakeram_256x64` SRAMs in all.
 
-![Placed top level](runs/top_place.png)
+![Routed top level](runs/top_routed.png)
 
 ## Status
 
-The design is not signed off. Every level is placed on its designed floorplan and meets
-timing at the slow corner with estimated clocks; clock trees, routing, GDS and the full
-sign-off run are the next work. The table gives each target beside its measured figure and the
-run that gave it.
+The design is not signed off. Every level is routed to GDS with no router marker. The slice
+and the feed partition have each had a full sign-off run, and their misses are mended (see
+`signoff/pending`). The top has had a partial run: it meets setup and functional hold, and its
+open items are the slice clock branches, shift-mode hold on the ring crossing and the checks not
+yet run. The RTL is frozen at commit `870aaa7` (`runs/rtl-freeze.rst`). The table gives each target
+beside its measured figure and the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cycles per lag | at most 1,344 | 1,344 | bench run `workload` (`signoff run ... --only bench`) |
-| Bench | every run passes | 10 of 10 runs pass, 30 s together | `signoff run signoff/ncs_top.toml --only lock,design,bench` |
-| Coverage (lines, branches) | at least 90% each | 99.2%, 98.3% | `signoff run signoff/ncs_top.toml --only coverage` |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 28, 17; survivors listed in `tb/README.rst` | `--only mutants` at each level |
+| Cycles per lag | at most 1,344 | 1,344 | bench run `workload` |
+| Bench | every run passes | 10 of 10 runs pass, about 30 s together | `signoff run ... --only bench` at each level |
+| Coverage (lines, branches) | at least 90% each | top 99.2%, 98.3%; slice 100%, 100% | `--only coverage`; `slice-signoff-1` |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 28, 17; slice 29, 19; survivors in `tb/README.rst` | `--only mutants`; `slice-signoff-1` |
 | Slice cells (first synthesis) | about 20,000 | 20,409 at `LANES` = 4 (24,921 at 5) | `runs/slice-lanes.rst` |
 | Feed cells (first synthesis) | about 20,000, limit 40,000 | 28,512 | `runs/feed-place-1.rst` |
 | Top's own cells (first synthesis) | about 13,000, limit 26,000 | 14,278 | `runs/top-place-1.rst` |
-| Placed cells, all levels | about 113,000 | 122,617 (4 x 20,133 + 28,332 + 13,753) | place runs of each level |
-| SRAMs | 25 | 25 (4 x 4 + 8 + 1) | place runs of each level |
-| Slice utilization | 54% | 52.9% (122.04 x 95.04 um) | `runs/slice-place-1.rst` |
-| Feed utilization | 52% | 52.4% (138.24 x 140.4 um) | `runs/feed-place-1.rst` |
+| Placed cells, all levels | about 113,000 | 122,617 (4 x 20,133 + 28,332 + 13,753) | place runs; `scripts/signoff/targets.tcl` |
+| SRAMs | 25 | 25 (4 x 4 + 8 + 1) | `scripts/signoff/targets.tcl` |
+| Slice utilization | 54% | 52.9% placed (122.04 x 95.04 um) | `runs/slice-place-1.rst` |
+| Feed utilization | 52% | 52.4% placed (138.24 x 140.4 um) | `runs/feed-place-1.rst` |
 | Top outline | 2:1 | 410.64 x 206.4 um (1.99:1) | `runs/top-place-1.rst` |
-| Channels between partitions | at most 12 um | 11.88 um and 11.98 um | `runs/top-place-1.rst` |
-| Placed setup slack at SS, func | WNS no worse than -50 ps | 0 violations at every level | place runs of each level |
-| SLVT share | at most 25% of cells | 0% at every level after placement | place runs of each level |
-| Hold, routing, DRC, LVS, IR drop, power | sign-off | not run yet | |
+| Channels between partitions | at most 12 um | 11.88 um to 12.00 um | `scripts/signoff/targets.tcl` |
+| Sample path, bank read to lane inputs | at most 6 cycles, equal in all slices | 5 cycles in all four slices | `scripts/signoff/targets.tcl` (register trace) |
+| Setup slack at SS, func, routed | not negative | slice +46.0 ps, feed +24.5 ps, top +43.8 ps | `slice-signoff-1`, `feed-signoff-1`, `top-signoff-1` |
+| Hold slack, worst mode and corner | not negative | slice +1.5 ps, feed +3.2 ps, top func +9.4 ps, top shift -180.5 ps (open) | `slice-signoff-1`, `feed-signoff-1`, `top-signoff-1` |
+| Flat timing across the levels | no negative slack | not run on the routed levels | |
+| SLVT share | at most 25% of cells | slice 0%, feed 0%, top 3 of 13,753 cells | `scripts/signoff/targets.tcl` |
+| Static IR drop | 0.75% in a partition, 2.25% at the top | slice 0.34%, feed 0.57%, top not run | `slice-signoff-1`, `feed-signoff-1` |
+| Reserved M7 bands | no top-level shape in a band | none of 1,632 M7 shapes in a band | `scripts/signoff/targets.tcl` |
+| DRC, LVS | clean | slice and feed clean; top not run | `slice-signoff-1`, `feed-signoff-1` |
+| Clock-tree slew at the top | within Liberty's limit | two slice clock buffers at 344 ps against 320 ps (open) | `top-signoff-1` |
+
+The `runs/*.rst` records give the tool's own lines for each figure, and `runs/runs.csv` the
+table of runs. `scripts/signoff/run_all.sh` runs the project's own checks (four-state
+simulation, scan shift through every chain, the targets above and flat timing).
 
 ## Using the repository
 
