@@ -143,6 +143,12 @@ $(eval $(call views_rule,feed))
 $(BUILD)/top/results/asap7/top/base/3_place.odb:
 	$(MAKE) --no-print-directory top-place
 
+$(BUILD)/slice/results/asap7/slice/base/3_place.odb:
+	$(MAKE) --no-print-directory slice-place
+
+$(BUILD)/feed/results/asap7/feed/base/3_place.odb:
+	$(MAKE) --no-print-directory feed-place
+
 # Slice through global placement, with the CI checks
 ci-place: slice-floorplan
 	$(call orfs,slice) $(call after_synth,slice) DONT_USE_CELLS='$(DONT_USE)' 3_3_place_gp
