@@ -13,3 +13,5 @@ feed-signoff-1,feed,GDS,24.5,0,-18.1,0,0,19409
 feed-signoff-2,feed,GDS,24.5,0,3.2,0,0,19409
 top-signoff-1,top,GDS,43.8,0,-180.5,0,not run,84756
 top-signoff-2,top,GDS,43.8,0,7.3,0,not run,84756
+slice-signoff-pass,slice,GDS,46.0,0,1.5,0,0,11599
+feed-signoff-pass,feed,GDS,24.5,0,3.2,0,0,19409

@@ -14,11 +14,10 @@ banks and reference generation) and four instances of the correlator slice `ncs_
 
 ## Status
 
-The design is not signed off. Every level is routed to GDS with no router marker. The slice
-and the feed partition have each had a full sign-off run, and their misses are mended (see
-`signoff/pending`). The top has had a partial run: it meets setup and functional hold, and its
-open items are the slice clock branches, shift-mode hold on the ring crossing and the checks not
-yet run. The RTL is frozen at commit `870aaa7` (`runs/rtl-freeze.rst`). The table gives each target
+The design is not signed off. Every level is routed to GDS with no router marker. The slice and
+the feed partition each give SIGNOFF PASS (`runs/partition-signoff-pass.rst`). The top has had
+partial runs only: it meets setup and hold in both modes, and its open items are the slice clock
+branches (`signoff/pending`), the checks not yet run there, and flat timing on the routed levels. The RTL is frozen at commit `870aaa7` (`runs/rtl-freeze.rst`). The table gives each target
 beside its measured figure and the run that gave it.
 
 | Target | Specification | Measured | Run |
@@ -38,12 +37,13 @@ beside its measured figure and the run that gave it.
 | Channels between partitions | at most 12 um | 11.88 um to 12.00 um | `scripts/signoff/targets.tcl` |
 | Sample path, bank read to lane inputs | at most 6 cycles, equal in all slices | 5 cycles in all four slices | `scripts/signoff/targets.tcl` (register trace) |
 | Setup slack at SS, func, routed | not negative | slice +46.0 ps, feed +24.5 ps, top +43.8 ps | `slice-signoff-1`, `feed-signoff-1`, `top-signoff-1` |
-| Hold slack, worst mode and corner | not negative | slice +1.5 ps, feed +3.2 ps, top func +9.4 ps, top shift -180.5 ps (open) | `slice-signoff-1`, `feed-signoff-1`, `top-signoff-1` |
+| Hold slack, worst mode and corner | not negative | slice +1.5 ps, feed +3.2 ps, top +7.3 ps | `partition-signoff-pass`, `top-signoff-1` (re-run) |
 | Flat timing across the levels | no negative slack | not run on the routed levels | |
 | SLVT share | at most 25% of cells | slice 0%, feed 0%, top 3 of 13,753 cells | `scripts/signoff/targets.tcl` |
 | Static IR drop | 0.75% in a partition, 2.25% at the top | slice 0.34%, feed 0.57%, top not run | `slice-signoff-1`, `feed-signoff-1` |
 | Reserved M7 bands | no top-level shape in a band | none of 1,632 M7 shapes in a band | `scripts/signoff/targets.tcl` |
-| DRC, LVS | clean | slice and feed clean; top not run | `slice-signoff-1`, `feed-signoff-1` |
+| DRC, LVS | clean | slice and feed clean; top not run | `partition-signoff-pass` |
+| Sign-off verdict | SIGNOFF PASS at every level | slice PASS, feed PASS, top not run in full | `partition-signoff-pass` |
 | Clock-tree slew at the top | within Liberty's limit | two slice clock buffers at 344 ps against 320 ps (open) | `top-signoff-1` |
 
 The `runs/*.rst` records give the tool's own lines for each figure, and `runs/runs.csv` the
