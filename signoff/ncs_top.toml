@@ -24,14 +24,14 @@ name = "ncs_feed"
 lef = "build/flow/feed/handoff/ncs_feed.lef"
 gds = "build/flow/feed/handoff/ncs_feed.gds"
 lib = { slow = "build/flow/feed/handoff/ncs_feed_slow.lib", fast = "build/flow/feed/handoff/ncs_feed_fast.lib", typical = "build/flow/feed/handoff/ncs_feed_typical.lib" }
-report = "build/so/feed_pass/report.json"
+report = "build/so/feed_full/report.json"
 
 [[macro]]
 name = "ncs_slice"
 lef = "build/flow/slice/handoff/ncs_slice.lef"
 gds = "build/flow/slice/handoff/ncs_slice.gds"
 lib = { slow = "build/flow/slice/handoff/ncs_slice_slow.lib", fast = "build/flow/slice/handoff/ncs_slice_fast.lib", typical = "build/flow/slice/handoff/ncs_slice_typical.lib" }
-report = "build/so/slice_pass/report.json"
+report = "build/so/slice_full/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

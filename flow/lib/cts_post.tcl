@@ -10,19 +10,128 @@ read_sdc $::env(NCS_SDC)
 estimate_parasitics -placement
 report_wns
 
+# Build the trunk from the clk port to the partition pins (top only)
+# Every partition pin gets a buffer beside it, fed from its trunk node.
+# Branches that arrive early get delay buffers ahead of their pin buffer,
+# so that every partition pin is clocked within a few ps of the latest.
+set root [[$block findBTerm clk] getNet]
+set ::ncs_tree_loads [$root getITerms]
+set ::ncs_partition_pins {}
+set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set core [$block getCoreArea]
+
+proc place_clock_buffer {inst x y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  $inst setLocation [expr {min(max(int($x), [$core xMin]), [$core xMax] - 2000)}] \
+    [expr {min(max(int($y), [$core yMin]), [$core yMax] - 2000)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc pin_arrival {pin} {
+  return [get_property [sta::find_pin [$pin getName]] arrival_max_rise]
+}
+
+if {[info exists ::env(NCS_CLOCK_TRUNK_TCL)]} {
+  source $::env(NCS_CLOCK_TRUNK_TCL)
+  set trunk_nets [dict create port $root]
+  foreach node $::ncs_clock_trunk {
+    lassign $node name x y parent
+    set inst [odb::dbInst_create $block $trunk_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect [dict get $trunk_nets $parent]
+    [$inst findITerm Y] connect $net
+    place_clock_buffer $inst [expr {$x * $micron}] [expr {$y * $micron}]
+    dict set trunk_nets $name $net
+  }
+
+  # Hang each partition pin on its node, through a buffer beside the pin
+  # unless the trunk file lists the pin as driven straight from its node
+  if {![info exists ::ncs_clock_direct]} {
+    set ::ncs_clock_direct {}
+  }
+  set remaining {}
+  foreach entry $::ncs_macro_clocks {
+    lassign $entry name net_name early
+    if {![dict exists $::ncs_clock_taps $name]} {
+      lappend remaining $entry
+      continue
+    }
+    set pin [[$block findInst $name] findITerm clk]
+    set tap [dict get $trunk_nets [dict get $::ncs_clock_taps $name]]
+    if {$name in $::ncs_clock_direct} {
+      $pin connect $tap
+      set load $pin
+    } else {
+      lassign [$pin getAvgXY] found pin_x pin_y
+      set buffer [odb::dbInst_create $block $trunk_master clock_partition_$name]
+      set net [odb::dbNet_create $block clock_partition_net_$name]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      $pin connect $net
+      [$buffer findITerm A] connect $tap
+      place_clock_buffer $buffer $pin_x $pin_y
+      set load [$buffer findITerm A]
+    }
+    lappend ::ncs_partition_pins [list $name $pin $load $early]
+  }
+  set ::ncs_macro_clocks $remaining
+  estimate_parasitics -placement
+
+  # Delay the early branches to the latest partition pin
+  # Each delay buffer goes in front of the branch's first load, beside it.
+  set latest 0.0
+  foreach entry $::ncs_partition_pins {
+    set latest [expr {max($latest, [pin_arrival [lindex $entry 1]])}]
+  }
+  set delays 0
+  foreach entry $::ncs_partition_pins {
+    lassign $entry name pin load early
+    set steps 0
+    while {[pin_arrival $pin] < $latest - 6.0 && $steps < 8} {
+      set feed_net [$load getNet]
+      set delay [odb::dbInst_create $block $delay_master clock_delay_$delays]
+      set net [odb::dbNet_create $block clock_delay_net_$delays]
+      $net setSigType CLOCK
+      $load disconnect
+      $load connect $net
+      [$delay findITerm Y] connect $net
+      [$delay findITerm A] connect $feed_net
+      lassign [$load getAvgXY] found x y
+      place_clock_buffer $delay $x [expr {$y + 1000}]
+      set load [$delay findITerm A]
+      incr delays
+      incr steps
+      estimate_parasitics -placement
+    }
+  }
+  foreach entry $::ncs_partition_pins {
+    lassign $entry name pin
+    utl::info FLW 845 "Clock trunk: $name/clk at [format %.1f [pin_arrival $pin]] ps, latest partition pin [format %.1f $latest] ps."
+  }
+  utl::info FLW 846 "Clock trunk: [llength $::ncs_clock_trunk] trunk buffers, [expr {[llength $::ncs_partition_pins] - [llength $::ncs_clock_direct]}] pin buffers, $delays delay buffers."
+}
+
 # Pad the core clock to the shared insertion delay
 # Every partition clocks its registers at the same mean delay after its clk
 # pin, so that the top can balance all five partition pins at one latency.
-# Buffers go between the clk port and the tree's first stage.
+# Buffers go between the clk port and the tree's first stage; the trunk to
+# the partitions stays on the port. With a trunk, the target is the latest
+# partition pin plus the partitions' insertion delay.
 if {[info exists ::env(NCS_CLOCK_INSERTION_PS)]} {
   set target $::env(NCS_CLOCK_INSERTION_PS)
-  set root [[$block findBTerm clk] getNet]
+  foreach entry $::ncs_partition_pins {
+    lassign $entry name pin buffer early
+    set target [expr {max($target, [pin_arrival $pin] + $early)}]
+  }
   set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set pads 0
   set latency [mean_clock_arrival clk slow]
-  utl::info FLW 841 "Clock tree: clk mean register arrival [format %.1f $latency] ps before padding, target $target ps."
+  utl::info FLW 841 "Clock tree: clk mean register arrival [format %.1f $latency] ps before padding, target [format %.1f $target] ps."
+  set loads $::ncs_tree_loads
   while {$latency < $target - 12.0} {
-    set loads [$root getITerms]
     set pad [odb::dbInst_create $block $pad_master clock_pad_$pads]
     set net [odb::dbNet_create $block clock_pad_net_$pads]
     $net setSigType CLOCK
@@ -31,18 +140,20 @@ if {[info exists ::env(NCS_CLOCK_INSERTION_PS)]} {
     }
     [$pad findITerm A] connect $root
     [$pad findITerm Y] connect $net
+    set loads [list [$pad findITerm A]]
     set bterm [lindex [$root getBTerms] 0]
     set box [[lindex [$bterm getBPins] 0] getBBox]
-    set x [expr {max([$box xMin], [[$block getCoreArea] xMin])}]
-    set y [expr {max([$box yMin], [[$block getCoreArea] yMin])}]
-    $pad setLocation [expr {min($x, [[$block getCoreArea] xMax] - 2000)}] [expr {min($y, [[$block getCoreArea] yMax] - 2000)}]
-    $pad setPlacementStatus PLACED
+    place_clock_buffer $pad [$box xMin] [$box yMin]
     incr pads
     estimate_parasitics -placement
     set latency [mean_clock_arrival clk slow]
   }
   global_connect
   utl::info FLW 842 "Clock tree: $pads pad buffers, clk mean register arrival [format %.1f $latency] ps."
+  foreach entry $::ncs_partition_pins {
+    lassign $entry name pin buffer early
+    utl::info FLW 843 "Clock tree: $name/clk at [format %.1f [pin_arrival $pin]] ps, goal [format %.1f [expr {$latency - $early}]] ps."
+  }
 }
 
 # Collect the tree below a net through its buffers

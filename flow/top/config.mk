@@ -54,6 +54,7 @@ export POST_GLOBAL_PLACE_TCL = $(NCS_FLOW)/top/post_global_place.tcl
 # its tree alone is shorter than the partitions'.
 export NCS_PARTITION_INSERTION_PS = 225
 export NCS_CLOCK_INSERTION_PS = 280
+export NCS_CLOCK_TRUNK_TCL = $(NCS_FLOW)/top/clock_trunk.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(NCS_FLOW)/top/final_report.tcl
