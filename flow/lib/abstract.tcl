@@ -20,6 +20,12 @@ set design [[ord::get_db_block] getName]
 # Read the constraints without the clock ports' driver
 # write_timing_model counts that driver into every arc of the view.
 set ::ncs_timing_views 1
+
+# Time the clock tree as built, so that every arc of the view counts the
+# partition's own insertion delay from its clk pin. With an ideal clock the
+# arcs leave it out, and the top, timing with propagated clocks, would take
+# the partition's registers to switch at its clk pin.
+set ::clock_tree_built 1
 read_sdc $::env(NCS_SDC)
 
 # Time a routed database on its extracted wires
