@@ -35,7 +35,7 @@ all: top-place
 help:
 	@echo "Levels: slice feed top. Targets per level: LEVEL-synth LEVEL-floorplan LEVEL-place LEVEL-report LEVEL-image."
 	@echo "After placement: LEVEL-cts LEVEL-grt LEVEL-route LEVEL-final LEVEL-routed-image, each from the stage before."
-	@echo "Hand-off views of the routed partitions for the top: slice-views feed-views."
+	@echo "Hand-off views of a routed level: slice-views feed-views (for the top) and top-views."
 	@echo "CI: ci-place ci-early ci-floorplan (check-floorplan check-floorplan-selftest). Early sign-off: LEVEL-early."
 	@echo "Sign-off: signoff."
 
@@ -140,6 +140,7 @@ endef
 
 $(eval $(call views_rule,slice))
 $(eval $(call views_rule,feed))
+$(eval $(call views_rule,top))
 $(BUILD)/top/results/asap7/top/base/3_place.odb:
 	$(MAKE) --no-print-directory top-place
 
@@ -197,15 +198,21 @@ $(foreach level,slice feed top,$(eval $(call early_rule,$(level))))
 test:
 	bash scripts/ci.sh
 
-# Every level from a clean build to GDS, then sign-off at each level
-# The partitions come first, because the top takes their hand-off views.
+# Every level from a clean build to GDS, then sign-off at each level and
+# the project's own sign-off scripts (scripts/signoff/run_all.sh)
+# The partitions come first, because the top takes their hand-off views and
+# its levels check reads their sign-off reports. Every sign-off run and the
+# scripts run even after one fails; the target fails if any did.
 # This takes hours, so it stays out of CI.
 SIGNOFF_OUT := $(CURDIR)/build/so
 signoff:
 	$(MAKE) --no-print-directory slice-clean feed-clean top-clean
 	$(MAKE) --no-print-directory slice-place slice-cts slice-grt slice-route slice-final slice-views
 	$(MAKE) --no-print-directory feed-place feed-cts feed-grt feed-route feed-final feed-views
-	$(MAKE) --no-print-directory top-place top-cts top-grt top-route top-final
-	signoff run signoff/ncs_slice.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/slice_full
-	signoff run signoff/ncs_feed.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/feed_full
-	signoff run signoff/ncs_top.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/top_full
+	$(MAKE) --no-print-directory top-place top-cts top-grt top-route top-final top-views
+	status=0; \
+	signoff run signoff/ncs_slice.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/slice_full || status=1; \
+	signoff run signoff/ncs_feed.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/feed_full || status=1; \
+	signoff run signoff/ncs_top.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/top_full || status=1; \
+	bash scripts/signoff/run_all.sh || status=1; \
+	exit $$status

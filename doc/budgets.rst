@@ -57,10 +57,24 @@ Each partition builds its own clock tree, and both kinds are built to one
 target insertion delay of 225 ps at the slow corner, counted from the
 partition's ``clk`` pin to the mean clock arrival at its registers. The
 slice's tree alone is about 170 ps, so it is padded with buffers between the
-pin and its first stage. The feed's tree meets the target unpadded. The top
-hangs every partition ``clk`` pin on its own tree 225 ps ahead of the mean
-arrival at its own registers, so the registers of all levels switch
+pin and its first stage. The feed's tree meets the target unpadded.
+
+At the top, a clock trunk of two BUFx12 stages carries ``clk`` from the
+south-edge port to the partitions (``flow/top/clock_trunk.tcl``): one buffer
+50 um north of the port drives the feed's pin buffer and one buffer at the
+mouth of each channel between the north and south slices, and each of those
+drives the two slice ``clk`` pins in its channel. The feed's branch gets
+delay buffers until it arrives with the slices, so all five partition pins
+see one latency, within 4 ps at the slow corner. The top's own registers are
+then padded, between the port and the first stage of their tree, to that
+latency plus the partitions' 225 ps, so the registers of all levels switch
 together and the segments above hold at every level.
+
+The partitions' timing views are written with the built tree propagated, so
+each arc from ``clk`` counts the partition's insertion delay. The top times
+with propagated clocks and reads the partitions only through these views:
+a view written with an ideal clock leaves the 225 ps out, and the top then
+takes the partitions' registers to switch at their pins.
 
 Inside each partition the SRAM clock pins are hung on the register tree
 about 40 ps ahead of the registers. The SRAM view asks 50 ps of hold at
@@ -165,7 +179,7 @@ Checking the budgets
 --------------------
 
 The top is timed with the partitions as macros from the Liberty views of
-their placed databases, so it checks its own 400 ps segment and the port
+their routed databases, so it checks its own 400 ps segment and the port
 budgets of the top ports. You can check the whole cycle only by timing the
 levels flat, which is done once every level is routed. A partition that
 misses its 220 ps output or 320 ps input segment shows up in its own placed

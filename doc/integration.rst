@@ -205,10 +205,13 @@ after test before you send commands.
 Views handed over
 -----------------
 
-The Makefile builds every view from a clean checkout. Each partition's
-views are written from its routed database by ``make slice-views`` and
-``make feed-views``, one OpenROAD session a corner, with the partition's
-constraints read without port drivers. The top's own views are planned.
+The Makefile builds every view from a clean checkout. Each level's views
+are written from its routed database by ``make slice-views``, ``make
+feed-views`` and ``make top-views`` into ``build/flow/<level>/handoff/``,
+one OpenROAD session a corner (a session with several corners loaded gives
+the fast view the slow clock to output), with the level's ``func``
+constraints read without port drivers and with the built clock tree
+propagated, so every arc counts the level's own insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +224,7 @@ constraints read without port drivers. The top's own views are planned.
      - the top's abstract with its pins, obstructions on M1 to M7 outside the
        reserved bands, and the M9 supply pins
    * - Liberty
-     - timing models of the top in ``func``, one per corner (SS and FF)
+     - timing models of the top in ``func``, one per corner (SS, TT and FF)
    * - Netlist
      - Verilog of the top and of each partition, with scan stitched
    * - SPEF

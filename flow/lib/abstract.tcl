@@ -11,8 +11,10 @@ foreach file [concat [glob $platform/lib/NLDM/asap7sc7p5t_*_LVT_${tag}_*.lib*] [
     read_liberty $file
   }
 }
+# Macros' views: a partition's view named for the slow corner stands for
+# the view of this corner beside it
 foreach file $::env(NCS_EXTRA_LIBS) {
-  read_liberty $file
+  read_liberty [string map [list _slow.lib _$corner.lib] $file]
 }
 read_db $::env(NCS_DATABASE)
 set design [[ord::get_db_block] getName]
