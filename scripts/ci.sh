@@ -38,6 +38,7 @@ mkdir -p build/ci
 
 step model python3 -m unittest discover -s model -v
 step lock signoff lock
+step power-sources python3 scripts/power_sources.py --check
 
 for level in ncs_slice ncs_feed ncs_top; do
   step "$level-function" verdict build/ci/$level-function.log run signoff/$level.toml -j "$cores" \

@@ -78,74 +78,133 @@ reason = "the front-end reset pin goes straight to the feed partition, which rel
 # Supply feed points
 # The modem feeds each rail at bumps on a 50 um grid, VSS offset from VDD by
 # 25 um in both directions. Each bump is a 16 um pad, and its sources are
-# three points along the M9 strap of its rail under the pad, or along the
-# nearest one where the 24 um strap pitch leaves none under it.
+# three points along every M9 strap of its rail under the pad, or along the
+# nearest one where none lies wholly under it. The list is generated from
+# the grid of flow/top/pdn.tcl by scripts/power_sources.py.
 [power]
+# BEGIN feed points, written by scripts/power_sources.py
 sources.VDD = [
-  ["M9", 33.36, 18.0], ["M9", 33.36, 25.0], ["M9", 33.36, 32.0],
-  ["M9", 81.36, 18.0], ["M9", 81.36, 25.0], ["M9", 81.36, 32.0],
-  ["M9", 129.36, 18.0], ["M9", 129.36, 25.0], ["M9", 129.36, 32.0],
-  ["M9", 177.36, 18.0], ["M9", 177.36, 25.0], ["M9", 177.36, 32.0],
-  ["M9", 225.36, 18.0], ["M9", 225.36, 25.0], ["M9", 225.36, 32.0],
-  ["M9", 273.36, 18.0], ["M9", 273.36, 25.0], ["M9", 273.36, 32.0],
-  ["M9", 321.36, 18.0], ["M9", 321.36, 25.0], ["M9", 321.36, 32.0],
-  ["M9", 369.36, 18.0], ["M9", 369.36, 25.0], ["M9", 369.36, 32.0],
-  ["M9", 33.36, 68.0], ["M9", 33.36, 75.0], ["M9", 33.36, 82.0],
-  ["M9", 81.36, 68.0], ["M9", 81.36, 75.0], ["M9", 81.36, 82.0],
-  ["M9", 129.36, 68.0], ["M9", 129.36, 75.0], ["M9", 129.36, 82.0],
-  ["M9", 177.36, 68.0], ["M9", 177.36, 75.0], ["M9", 177.36, 82.0],
-  ["M9", 225.36, 68.0], ["M9", 225.36, 75.0], ["M9", 225.36, 82.0],
-  ["M9", 273.36, 68.0], ["M9", 273.36, 75.0], ["M9", 273.36, 82.0],
-  ["M9", 321.36, 68.0], ["M9", 321.36, 75.0], ["M9", 321.36, 82.0],
-  ["M9", 369.36, 68.0], ["M9", 369.36, 75.0], ["M9", 369.36, 82.0],
-  ["M9", 33.36, 118.0], ["M9", 33.36, 125.0], ["M9", 33.36, 132.0],
-  ["M9", 81.36, 118.0], ["M9", 81.36, 125.0], ["M9", 81.36, 132.0],
-  ["M9", 129.36, 118.0], ["M9", 129.36, 125.0], ["M9", 129.36, 132.0],
-  ["M9", 177.36, 118.0], ["M9", 177.36, 125.0], ["M9", 177.36, 132.0],
-  ["M9", 225.36, 118.0], ["M9", 225.36, 125.0], ["M9", 225.36, 132.0],
-  ["M9", 273.36, 118.0], ["M9", 273.36, 125.0], ["M9", 273.36, 132.0],
-  ["M9", 321.36, 118.0], ["M9", 321.36, 125.0], ["M9", 321.36, 132.0],
-  ["M9", 369.36, 118.0], ["M9", 369.36, 125.0], ["M9", 369.36, 132.0],
-  ["M9", 33.36, 168.0], ["M9", 33.36, 175.0], ["M9", 33.36, 182.0],
-  ["M9", 81.36, 168.0], ["M9", 81.36, 175.0], ["M9", 81.36, 182.0],
-  ["M9", 129.36, 168.0], ["M9", 129.36, 175.0], ["M9", 129.36, 182.0],
-  ["M9", 177.36, 168.0], ["M9", 177.36, 175.0], ["M9", 177.36, 182.0],
-  ["M9", 225.36, 168.0], ["M9", 225.36, 175.0], ["M9", 225.36, 182.0],
-  ["M9", 273.36, 168.0], ["M9", 273.36, 175.0], ["M9", 273.36, 182.0],
-  ["M9", 321.36, 168.0], ["M9", 321.36, 175.0], ["M9", 321.36, 182.0],
-  ["M9", 369.36, 168.0], ["M9", 369.36, 175.0], ["M9", 369.36, 182.0],
+  ["M9", 18.16, 18.0], ["M9", 18.16, 25.0], ["M9", 18.16, 32.0],
+  ["M9", 26.16, 18.0], ["M9", 26.16, 25.0], ["M9", 26.16, 32.0],
+  ["M9", 74.16, 18.0], ["M9", 74.16, 25.0], ["M9", 74.16, 32.0],
+  ["M9", 82.16, 18.0], ["M9", 82.16, 25.0], ["M9", 82.16, 32.0],
+  ["M9", 122.16, 18.0], ["M9", 122.16, 25.0], ["M9", 122.16, 32.0],
+  ["M9", 130.16, 18.0], ["M9", 130.16, 25.0], ["M9", 130.16, 32.0],
+  ["M9", 170.16, 18.0], ["M9", 170.16, 25.0], ["M9", 170.16, 32.0],
+  ["M9", 178.16, 18.0], ["M9", 178.16, 25.0], ["M9", 178.16, 32.0],
+  ["M9", 218.16, 18.0], ["M9", 218.16, 25.0], ["M9", 218.16, 32.0],
+  ["M9", 226.16, 18.0], ["M9", 226.16, 25.0], ["M9", 226.16, 32.0],
+  ["M9", 274.16, 18.0], ["M9", 274.16, 25.0], ["M9", 274.16, 32.0],
+  ["M9", 282.16, 18.0], ["M9", 282.16, 25.0], ["M9", 282.16, 32.0],
+  ["M9", 322.16, 18.0], ["M9", 322.16, 25.0], ["M9", 322.16, 32.0],
+  ["M9", 330.16, 18.0], ["M9", 330.16, 25.0], ["M9", 330.16, 32.0],
+  ["M9", 370.16, 18.0], ["M9", 370.16, 25.0], ["M9", 370.16, 32.0],
+  ["M9", 378.16, 18.0], ["M9", 378.16, 25.0], ["M9", 378.16, 32.0],
+  ["M9", 18.16, 68.0], ["M9", 18.16, 75.0], ["M9", 18.16, 82.0],
+  ["M9", 26.16, 68.0], ["M9", 26.16, 75.0], ["M9", 26.16, 82.0],
+  ["M9", 74.16, 68.0], ["M9", 74.16, 75.0], ["M9", 74.16, 82.0],
+  ["M9", 82.16, 68.0], ["M9", 82.16, 75.0], ["M9", 82.16, 82.0],
+  ["M9", 122.16, 68.0], ["M9", 122.16, 75.0], ["M9", 122.16, 82.0],
+  ["M9", 130.16, 68.0], ["M9", 130.16, 75.0], ["M9", 130.16, 82.0],
+  ["M9", 170.16, 68.0], ["M9", 170.16, 75.0], ["M9", 170.16, 82.0],
+  ["M9", 178.16, 68.0], ["M9", 178.16, 75.0], ["M9", 178.16, 82.0],
+  ["M9", 218.16, 68.0], ["M9", 218.16, 75.0], ["M9", 218.16, 82.0],
+  ["M9", 226.16, 68.0], ["M9", 226.16, 75.0], ["M9", 226.16, 82.0],
+  ["M9", 274.16, 68.0], ["M9", 274.16, 75.0], ["M9", 274.16, 82.0],
+  ["M9", 282.16, 68.0], ["M9", 282.16, 75.0], ["M9", 282.16, 82.0],
+  ["M9", 322.16, 68.0], ["M9", 322.16, 75.0], ["M9", 322.16, 82.0],
+  ["M9", 330.16, 68.0], ["M9", 330.16, 75.0], ["M9", 330.16, 82.0],
+  ["M9", 370.16, 68.0], ["M9", 370.16, 75.0], ["M9", 370.16, 82.0],
+  ["M9", 378.16, 68.0], ["M9", 378.16, 75.0], ["M9", 378.16, 82.0],
+  ["M9", 18.16, 118.0], ["M9", 18.16, 125.0], ["M9", 18.16, 132.0],
+  ["M9", 26.16, 118.0], ["M9", 26.16, 125.0], ["M9", 26.16, 132.0],
+  ["M9", 74.16, 118.0], ["M9", 74.16, 125.0], ["M9", 74.16, 132.0],
+  ["M9", 82.16, 118.0], ["M9", 82.16, 125.0], ["M9", 82.16, 132.0],
+  ["M9", 122.16, 118.0], ["M9", 122.16, 125.0], ["M9", 122.16, 132.0],
+  ["M9", 130.16, 118.0], ["M9", 130.16, 125.0], ["M9", 130.16, 132.0],
+  ["M9", 170.16, 118.0], ["M9", 170.16, 125.0], ["M9", 170.16, 132.0],
+  ["M9", 178.16, 118.0], ["M9", 178.16, 125.0], ["M9", 178.16, 132.0],
+  ["M9", 218.16, 118.0], ["M9", 218.16, 125.0], ["M9", 218.16, 132.0],
+  ["M9", 226.16, 118.0], ["M9", 226.16, 125.0], ["M9", 226.16, 132.0],
+  ["M9", 274.16, 118.0], ["M9", 274.16, 125.0], ["M9", 274.16, 132.0],
+  ["M9", 282.16, 118.0], ["M9", 282.16, 125.0], ["M9", 282.16, 132.0],
+  ["M9", 322.16, 118.0], ["M9", 322.16, 125.0], ["M9", 322.16, 132.0],
+  ["M9", 330.16, 118.0], ["M9", 330.16, 125.0], ["M9", 330.16, 132.0],
+  ["M9", 370.16, 118.0], ["M9", 370.16, 125.0], ["M9", 370.16, 132.0],
+  ["M9", 378.16, 118.0], ["M9", 378.16, 125.0], ["M9", 378.16, 132.0],
+  ["M9", 18.16, 168.0], ["M9", 18.16, 175.0], ["M9", 18.16, 182.0],
+  ["M9", 26.16, 168.0], ["M9", 26.16, 175.0], ["M9", 26.16, 182.0],
+  ["M9", 74.16, 168.0], ["M9", 74.16, 175.0], ["M9", 74.16, 182.0],
+  ["M9", 82.16, 168.0], ["M9", 82.16, 175.0], ["M9", 82.16, 182.0],
+  ["M9", 122.16, 168.0], ["M9", 122.16, 175.0], ["M9", 122.16, 182.0],
+  ["M9", 130.16, 168.0], ["M9", 130.16, 175.0], ["M9", 130.16, 182.0],
+  ["M9", 170.16, 168.0], ["M9", 170.16, 175.0], ["M9", 170.16, 182.0],
+  ["M9", 178.16, 168.0], ["M9", 178.16, 175.0], ["M9", 178.16, 182.0],
+  ["M9", 218.16, 168.0], ["M9", 218.16, 175.0], ["M9", 218.16, 182.0],
+  ["M9", 226.16, 168.0], ["M9", 226.16, 175.0], ["M9", 226.16, 182.0],
+  ["M9", 274.16, 168.0], ["M9", 274.16, 175.0], ["M9", 274.16, 182.0],
+  ["M9", 282.16, 168.0], ["M9", 282.16, 175.0], ["M9", 282.16, 182.0],
+  ["M9", 322.16, 168.0], ["M9", 322.16, 175.0], ["M9", 322.16, 182.0],
+  ["M9", 330.16, 168.0], ["M9", 330.16, 175.0], ["M9", 330.16, 182.0],
+  ["M9", 370.16, 168.0], ["M9", 370.16, 175.0], ["M9", 370.16, 182.0],
+  ["M9", 378.16, 168.0], ["M9", 378.16, 175.0], ["M9", 378.16, 182.0],
 ]
 sources.VSS = [
+  ["M9", 46.16, 43.0], ["M9", 46.16, 50.0], ["M9", 46.16, 57.0],
   ["M9", 54.16, 43.0], ["M9", 54.16, 50.0], ["M9", 54.16, 57.0],
+  ["M9", 94.16, 43.0], ["M9", 94.16, 50.0], ["M9", 94.16, 57.0],
   ["M9", 102.16, 43.0], ["M9", 102.16, 50.0], ["M9", 102.16, 57.0],
   ["M9", 150.16, 43.0], ["M9", 150.16, 50.0], ["M9", 150.16, 57.0],
   ["M9", 198.16, 43.0], ["M9", 198.16, 50.0], ["M9", 198.16, 57.0],
+  ["M9", 206.16, 43.0], ["M9", 206.16, 50.0], ["M9", 206.16, 57.0],
   ["M9", 246.16, 43.0], ["M9", 246.16, 50.0], ["M9", 246.16, 57.0],
+  ["M9", 254.16, 43.0], ["M9", 254.16, 50.0], ["M9", 254.16, 57.0],
   ["M9", 294.16, 43.0], ["M9", 294.16, 50.0], ["M9", 294.16, 57.0],
-  ["M9", 342.16, 43.0], ["M9", 342.16, 50.0], ["M9", 342.16, 57.0],
-  ["M9", 390.16, 43.0], ["M9", 390.16, 50.0], ["M9", 390.16, 57.0],
+  ["M9", 302.16, 43.0], ["M9", 302.16, 50.0], ["M9", 302.16, 57.0],
+  ["M9", 350.16, 43.0], ["M9", 350.16, 50.0], ["M9", 350.16, 57.0],
+  ["M9", 398.16, 43.0], ["M9", 398.16, 50.0], ["M9", 398.16, 57.0],
+  ["M9", 406.16, 43.0], ["M9", 406.16, 50.0], ["M9", 406.16, 57.0],
+  ["M9", 46.16, 93.0], ["M9", 46.16, 100.0], ["M9", 46.16, 107.0],
   ["M9", 54.16, 93.0], ["M9", 54.16, 100.0], ["M9", 54.16, 107.0],
+  ["M9", 94.16, 93.0], ["M9", 94.16, 100.0], ["M9", 94.16, 107.0],
   ["M9", 102.16, 93.0], ["M9", 102.16, 100.0], ["M9", 102.16, 107.0],
   ["M9", 150.16, 93.0], ["M9", 150.16, 100.0], ["M9", 150.16, 107.0],
   ["M9", 198.16, 93.0], ["M9", 198.16, 100.0], ["M9", 198.16, 107.0],
+  ["M9", 206.16, 93.0], ["M9", 206.16, 100.0], ["M9", 206.16, 107.0],
   ["M9", 246.16, 93.0], ["M9", 246.16, 100.0], ["M9", 246.16, 107.0],
+  ["M9", 254.16, 93.0], ["M9", 254.16, 100.0], ["M9", 254.16, 107.0],
   ["M9", 294.16, 93.0], ["M9", 294.16, 100.0], ["M9", 294.16, 107.0],
-  ["M9", 342.16, 93.0], ["M9", 342.16, 100.0], ["M9", 342.16, 107.0],
-  ["M9", 390.16, 93.0], ["M9", 390.16, 100.0], ["M9", 390.16, 107.0],
+  ["M9", 302.16, 93.0], ["M9", 302.16, 100.0], ["M9", 302.16, 107.0],
+  ["M9", 350.16, 93.0], ["M9", 350.16, 100.0], ["M9", 350.16, 107.0],
+  ["M9", 398.16, 93.0], ["M9", 398.16, 100.0], ["M9", 398.16, 107.0],
+  ["M9", 406.16, 93.0], ["M9", 406.16, 100.0], ["M9", 406.16, 107.0],
+  ["M9", 46.16, 143.0], ["M9", 46.16, 150.0], ["M9", 46.16, 157.0],
   ["M9", 54.16, 143.0], ["M9", 54.16, 150.0], ["M9", 54.16, 157.0],
+  ["M9", 94.16, 143.0], ["M9", 94.16, 150.0], ["M9", 94.16, 157.0],
   ["M9", 102.16, 143.0], ["M9", 102.16, 150.0], ["M9", 102.16, 157.0],
   ["M9", 150.16, 143.0], ["M9", 150.16, 150.0], ["M9", 150.16, 157.0],
   ["M9", 198.16, 143.0], ["M9", 198.16, 150.0], ["M9", 198.16, 157.0],
+  ["M9", 206.16, 143.0], ["M9", 206.16, 150.0], ["M9", 206.16, 157.0],
   ["M9", 246.16, 143.0], ["M9", 246.16, 150.0], ["M9", 246.16, 157.0],
+  ["M9", 254.16, 143.0], ["M9", 254.16, 150.0], ["M9", 254.16, 157.0],
   ["M9", 294.16, 143.0], ["M9", 294.16, 150.0], ["M9", 294.16, 157.0],
-  ["M9", 342.16, 143.0], ["M9", 342.16, 150.0], ["M9", 342.16, 157.0],
-  ["M9", 390.16, 143.0], ["M9", 390.16, 150.0], ["M9", 390.16, 157.0],
+  ["M9", 302.16, 143.0], ["M9", 302.16, 150.0], ["M9", 302.16, 157.0],
+  ["M9", 350.16, 143.0], ["M9", 350.16, 150.0], ["M9", 350.16, 157.0],
+  ["M9", 398.16, 143.0], ["M9", 398.16, 150.0], ["M9", 398.16, 157.0],
+  ["M9", 406.16, 143.0], ["M9", 406.16, 150.0], ["M9", 406.16, 157.0],
+  ["M9", 46.16, 193.0], ["M9", 46.16, 200.0], ["M9", 46.16, 204.0],
   ["M9", 54.16, 193.0], ["M9", 54.16, 200.0], ["M9", 54.16, 204.0],
+  ["M9", 94.16, 193.0], ["M9", 94.16, 200.0], ["M9", 94.16, 204.0],
   ["M9", 102.16, 193.0], ["M9", 102.16, 200.0], ["M9", 102.16, 204.0],
   ["M9", 150.16, 193.0], ["M9", 150.16, 200.0], ["M9", 150.16, 204.0],
   ["M9", 198.16, 193.0], ["M9", 198.16, 200.0], ["M9", 198.16, 204.0],
+  ["M9", 206.16, 193.0], ["M9", 206.16, 200.0], ["M9", 206.16, 204.0],
   ["M9", 246.16, 193.0], ["M9", 246.16, 200.0], ["M9", 246.16, 204.0],
+  ["M9", 254.16, 193.0], ["M9", 254.16, 200.0], ["M9", 254.16, 204.0],
   ["M9", 294.16, 193.0], ["M9", 294.16, 200.0], ["M9", 294.16, 204.0],
-  ["M9", 342.16, 193.0], ["M9", 342.16, 200.0], ["M9", 342.16, 204.0],
-  ["M9", 390.16, 193.0], ["M9", 390.16, 200.0], ["M9", 390.16, 204.0],
+  ["M9", 302.16, 193.0], ["M9", 302.16, 200.0], ["M9", 302.16, 204.0],
+  ["M9", 350.16, 193.0], ["M9", 350.16, 200.0], ["M9", 350.16, 204.0],
+  ["M9", 398.16, 193.0], ["M9", 398.16, 200.0], ["M9", 398.16, 204.0],
+  ["M9", 406.16, 193.0], ["M9", 406.16, 200.0], ["M9", 406.16, 204.0],
 ]
+# END feed points

@@ -26,7 +26,7 @@ utl::info FLW 833 "Power grid: M7 bands reserved every $band_pitch um."
 source $::env(NCS_FLOW)/lib/pdn_offset.tcl
 set offset [strap_offset 5.4 0.312]
 
-# Place the M7 pair in the middle of each gap
+# Place two M7 pairs in each gap, 3.5 um either side of its middle
 set origin [expr {[[$block getCoreArea] xMin] / $micron}]
 set gap_middle [expr {$band + ($band_pitch - $band) / 2.0}]
 set m7_offset [expr {fmod($gap_middle - 1.0 - $origin + $band_pitch, $band_pitch)}]
@@ -35,14 +35,21 @@ set m7_offset [expr {fmod($gap_middle - 1.0 - $origin + $band_pitch, $band_pitch
 # M1 and M2 rails and M5 straps serve the top's own cells. M6 crosses the
 # partitions and lands on their M5 straps. M7 in the gaps ties M6 to the M8
 # and M9 mesh, whose M9 straps are the block's supply pins.
+# The partitions draw 198 mW of the top's 210 mW, about 2.5 W/mm2. With M6
+# at 0.288 um, one M7 pair a gap and M8 and M9 at a 24 um pitch, the drop
+# was 5.75% on VSS and 4.75% on VDD (top-signoff-3); M6 and M7 are at the
+# widest width their layers allow, M7 has two pairs a gap, and M8 and M9
+# alternate every 4 um, for 2.13% and 1.71% on the same layout
+# (runs/top-ir-1.rst).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $offset
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.912 -pitch $band_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 24.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 24.0 -offset 4.0
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.912 -pitch $band_pitch -offset [expr {$m7_offset - 3.5}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.912 -pitch $band_pitch -offset [expr {$m7_offset + 3.5}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

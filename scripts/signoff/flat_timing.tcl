@@ -21,9 +21,11 @@ proc netlist_of {level} {
   return [setting NCS_[string toupper $level]_NETLIST $::root/build/so/${level}_full/layout/final.v]
 }
 
+# Sign-off extracts each level afresh and names the SPEF by its corner
 proc spef_of {level corner} {
+  set tag [dict get {slow SS fast FF} $corner]
   return [setting NCS_[string toupper $level]_SPEF_[string toupper $corner] \
-    $::root/build/so/${level}_full/parasitics/$corner.spef]
+    $::root/build/so/${level}_full/parasitics/$tag.spef]
 }
 
 # Run one mode at one corner
