@@ -44,6 +44,12 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.55
+
+# Slew and capacitance repair with margin
+# Repair works on estimated wires, and the routed top had five data pins over
+# the 320 ps slew limit at SS (worst 353 ps, u_score_collect, top-signoff-3).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(NCS_FLOW)/top/post_global_place.tcl
 
 # Clock tree
