@@ -50,6 +50,9 @@ export PLACE_DENSITY = 0.55
 # the 320 ps slew limit at SS (worst 353 ps, u_score_collect, top-signoff-3).
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(NCS_FLOW)/top/pre_global_route.tcl
 export POST_GLOBAL_PLACE_TCL = $(NCS_FLOW)/top/post_global_place.tcl
 
 # Clock tree

@@ -47,10 +47,45 @@ if {[info exists ::env(NCS_RUN)]} {
   link_design ncs_top
 
   if {$inputs eq "final"} {
-    dict for {instance level} $partitions {
-      read_spef -path $instance [spef_of $level $corner]
+    # The merged SPEFs join each net that crosses a partition's edge into
+    # one network (merge_spef.py); every driver must then be annotated
+    # whole, apart from the tree builder's dummy loads, which drive nothing.
+    if {[setting NCS_FLAT_UNMERGED 0] eq "1"} {
+      # Self-test of the annotation check: the SPEFs as extracted
+      puts "flat_timing: self-test, the SPEFs read unmerged"
+      dict for {instance level} $partitions {
+        read_spef -path $instance [spef_of $level $corner]
+      }
+      read_spef [spef_of top $corner]
+    } else {
+      dict for {instance level} $partitions {
+        read_spef -path $instance $out/spef/$corner/$instance.spef
+      }
+      read_spef $out/spef/$corner/top.spef
     }
-    read_spef [spef_of top $corner]
+    report_parasitic_annotation -report_unannotated > $out/${mode}_${corner}_${check}_annotation.rpt
+    set handle [open $out/${mode}_${corner}_${check}_annotation.rpt]
+    set annotation [read $handle]
+    close $handle
+    set partial -1
+    set bare {}
+    set listing none
+    foreach line [split $annotation \n] {
+      if {[regexp {Found (\d+) partially unannotated drivers} $line -> partial]} {
+        set listing partial
+      } elseif {[regexp {Found (\d+) unannotated drivers} $line]} {
+        set listing bare
+      } elseif {$listing eq "bare" && [regexp {^ (\S+)$} $line -> pin]} {
+        if {![regexp {(^|/)clkload\d+/Y$} $pin]} {
+          lappend bare $pin
+        }
+      }
+    }
+    if {$partial != 0 || [llength $bare]} {
+      puts "flat_timing: parasitics incomplete: $partial partially unannotated drivers, [llength $bare] unannotated drivers other than dummy loads ([lrange $bare 0 4])"
+      exit 1
+    }
+    puts "flat_timing: every driver annotated but the dummy clock loads"
     set ::clock_tree_built 1
   } else {
     puts "flat_timing: no parasitics and ideal clocks on the placed netlists"
@@ -129,6 +164,22 @@ if {[llength $missing]} {
   }
   puts "FLAT TIMING FAIL: [llength $missing] inputs are missing"
   exit 1
+}
+
+# Join the partitions' parasitics to the top's, one corner at a time
+if {$inputs eq "final"} {
+  foreach corner {slow fast} {
+    set arguments [list $out/spef/$corner [spef_of top $corner]]
+    dict for {instance level} $partitions {
+      lappend arguments $instance=[spef_of $level $corner]
+    }
+    if {[catch {exec python3 $root/scripts/signoff/merge_spef.py {*}$arguments 2>@1} message]} {
+      puts "flat_timing: merging the $corner parasitics failed: $message"
+      puts "FLAT TIMING FAIL"
+      exit 1
+    }
+    puts "flat_timing: $corner: $message"
+  }
 }
 
 # Time each mode, setup at the slow corner and hold at the fast one

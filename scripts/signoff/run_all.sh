@@ -49,6 +49,7 @@ step scan_shift_selftest env NCS_SELFTEST=1 NCS_OUT="$root/build/own/scan_shift_
 step targets openroad_script scripts/signoff/targets.tcl
 step targets_selftest env NCS_SELFTEST=1 openroad -no_init -exit -threads 1 scripts/signoff/targets.tcl
 step flat_timing sta -no_init -exit scripts/signoff/flat_timing.tcl
+step flat_timing_selftest_parasitics bash -c 'out=build/own/flat_timing/unmerged; env NCS_FLAT_UNMERGED=1 NCS_FLAT_RUNS="func fast hold" NCS_OUT=$PWD/$out sta -no_init -exit scripts/signoff/flat_timing.tcl; grep -q "parasitics incomplete" $out/func_fast_hold.log && echo "flat_timing: the unmerged SPEFs were refused"'
 step flat_timing_selftest env NCS_SELFTEST=1 NCS_FLAT_INPUTS=placed NCS_FLAT_RUNS="func slow setup" \
   NCS_OUT="$root/build/own/flat_timing/selftest" sta -no_init -exit scripts/signoff/flat_timing.tcl
 
