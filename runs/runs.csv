@@ -15,3 +15,9 @@ top-signoff-1,top,GDS,43.8,0,-180.5,0,not run,84756
 top-signoff-2,top,GDS,43.8,0,7.3,0,not run,84756
 slice-signoff-pass,slice,GDS,46.0,0,1.5,0,0,11599
 feed-signoff-pass,feed,GDS,24.5,0,3.2,0,0,19409
+top-cts-2,top,clock tree (five-stage trunk rejected),not run,not run,not run,not run,not run,84756
+top-cts-3,top,clock tree,-126.7,-844.1,13.7,not run,not run,84756
+top-cts-5,top,global route,0,0,15.0,0,not run,84756
+top-signoff-3,top,GDS,86.4,0,7.5,0,not run,84756
+slice-rebuild-1,slice,GDS,45.9,0,1.8,0,0,11599
+feed-rebuild-1,feed,GDS,28.0,0,2.9,0,0,19409

@@ -281,6 +281,17 @@ report_clock_latency -include_internal_latency
 report_wns
 report_worst_slack -min
 
+# Buffer long nets where the level asks for it
+# Repair keeps slew under the limit on estimated wires, which read low on
+# long nets against the extracted ones; a length bound holds either way.
+if {[info exists ::env(NCS_MAX_WIRE_UM)]} {
+  repair_design -max_wire_length $::env(NCS_MAX_WIRE_UM) -slew_margin 20 -cap_margin 20
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -placement
+}
+
 # Repair setup and hold at both corners
 repair_timing_helper
 detailed_placement

@@ -51,8 +51,12 @@ export PLACE_DENSITY = 0.55
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
-# Global routing
-export PRE_GLOBAL_ROUTE_TCL = $(NCS_FLOW)/top/pre_global_route.tcl
+# Long nets
+# Repair on estimated wires keeps slew under the limit by its own estimate,
+# but two 123 um nets on BUFx3 drivers in the score collector read 392 ps of
+# slew once extracted, against 320 ps (top-signoff-4). After the tree, no
+# top-level net is left longer than 60 um between buffers (cts_post.tcl).
+export NCS_MAX_WIRE_UM = 60
 export POST_GLOBAL_PLACE_TCL = $(NCS_FLOW)/top/post_global_place.tcl
 
 # Clock tree
