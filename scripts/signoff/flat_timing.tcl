@@ -48,8 +48,8 @@ if {[info exists ::env(NCS_RUN)]} {
 
   if {$inputs eq "final"} {
     # The merged SPEFs join each net that crosses a partition's edge into
-    # one network (merge_spef.py); every driver must then be annotated
-    # whole, apart from the tree builder's dummy loads, which drive nothing.
+    # one network (merge_spef.py); every driver that reaches a load must
+    # then be annotated whole.
     if {[setting NCS_FLAT_UNMERGED 0] eq "1"} {
       # Self-test of the annotation check: the SPEFs as extracted
       puts "flat_timing: self-test, the SPEFs read unmerged"
@@ -76,16 +76,23 @@ if {[info exists ::env(NCS_RUN)]} {
       } elseif {[regexp {Found (\d+) unannotated drivers} $line]} {
         set listing bare
       } elseif {$listing eq "bare" && [regexp {^ (\S+)$} $line -> pin]} {
-        if {![regexp {(^|/)clkload\d+/Y$} $pin]} {
+        # A driver that reaches no load needs no parasitics
+        set object [get_pins -quiet $pin]
+        if {$object eq ""} {
+          lappend bare $pin
+          continue
+        }
+        set net [get_nets -quiet -of_objects $object]
+        if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} {
           lappend bare $pin
         }
       }
     }
     if {$partial != 0 || [llength $bare]} {
-      puts "flat_timing: parasitics incomplete: $partial partially unannotated drivers, [llength $bare] unannotated drivers other than dummy loads ([lrange $bare 0 4])"
+      puts "flat_timing: parasitics incomplete: $partial partially unannotated drivers, [llength $bare] unannotated drivers with loads ([lrange $bare 0 4])"
       exit 1
     }
-    puts "flat_timing: every driver annotated but the dummy clock loads"
+    puts "flat_timing: every driver with a load is annotated"
     set ::clock_tree_built 1
   } else {
     puts "flat_timing: no parasitics and ideal clocks on the placed netlists"
