@@ -51,6 +51,11 @@ export PLACE_DENSITY = 0.55
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
+# Setup repair with margin
+# The routed top missed setup by 8 ps on a scan input into a slice that the
+# flow's last estimate had met (top-signoff-5).
+export SETUP_SLACK_MARGIN = 20
+
 # Long nets
 # Repair on estimated wires keeps slew under the limit by its own estimate,
 # but two 123 um nets on BUFx3 drivers in the score collector read 392 ps of
