@@ -165,4 +165,40 @@ if {$corner eq "slow"} {
   close $handle
   utl::info FLW 851 "Views: $cut layer covers cut into an inner part and edge strips with pin windows."
 }
+# Split the supply pins into pieces along their straps
+# A partition draws its current all along its straps, from the rows under
+# them, but the static drop analysis of the top injects an instance's
+# current at one point for each shape of its supply pins. A whole-length
+# strap as one shape puts the feed's 95 mA into 26 points at mid-strap; in
+# pieces of one M6 pitch (5.4 um) the points follow the rows. The metal is
+# the same.
+if {$corner eq "slow"} {
+  set piece 5.4
+  set handle [open $lef]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set result {}
+  set supply 0
+  set split 0
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      set supply [expr {$pin in {VDD VSS}}]
+    } elseif {[regexp {^\s*END\s+(VDD|VSS)\s*$} $line]} {
+      set supply 0
+    }
+    if {$supply && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]
+        && $y1 - $y0 > 2 * $piece && $y1 - $y0 > 4 * ($x1 - $x0)} {
+      for {set y $y0} {$y < $y1 - 1e-6} {set y [expr {$y + $piece}]} {
+        lappend result [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $x0 $y $x1 [expr {min($y + $piece, $y1)}]]
+      }
+      incr split
+      continue
+    }
+    lappend result $line
+  }
+  set handle [open $lef w]
+  puts -nonewline $handle [join $result "\n"]
+  close $handle
+  utl::info FLW 852 "Views: $split supply straps split into pieces of $piece um."
+}
 puts "Views of $design written for the $corner corner"
