@@ -46,9 +46,9 @@ if {$corner eq "slow"} {
 }
 
 # Open the obstructions only in front of the signal pins
-# write_abstract_lef covers each layer whole, over the pins on the die edge
-# too. Each layer's cover is cut into an inner part, 0.2 um back from every
-# edge, and four edge strips, and the strips leave a window 0.05 um either
+# write_abstract_lef covers each layer over the core or the whole die, over
+# the pins on the die edge too. Each layer's cover becomes an inner part,
+# 0.2 um back from every edge of the die, and four edge strips, and the strips leave a window 0.05 um either
 # side of each signal pin on that layer, so the top reaches a pin only from
 # outside the partition and only at the pin. (Strips opened along the whole
 # edge let the top's wires run over the partition's own wires there, which
@@ -133,7 +133,7 @@ if {$corner eq "slow"} {
       continue
     }
     if {$inside && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]
-        && $x0 <= $depth && $y0 <= $depth && $x1 >= $width - $depth && $y1 >= $height - $depth} {
+        && $x1 - $x0 > $width / 2 && $y1 - $y0 > $height / 2} {
       incr cut
       lappend result [rect_line $indent $depth $depth [expr {$width - $depth}] [expr {$height - $depth}]]
       foreach {edge along} [list left $height right $height bottom $width top $width] {
@@ -158,7 +158,7 @@ if {$corner eq "slow"} {
     lappend result $line
   }
   if {!$cut} {
-    utl::error FLW 850 "Views: no obstruction of $lef covers the whole partition; the pin windows were not cut."
+    utl::error FLW 850 "Views: no obstruction of $lef covers most of the partition; the pin windows were not cut."
   }
   set handle [open $lef w]
   puts -nonewline $handle [join $result "\n"]

@@ -22,7 +22,6 @@ proc master_size {name} {
 lassign [master_size ncs_slice] slice_width slice_height
 lassign [master_size ncs_feed] feed_width feed_height
 
-set east [expr {$right - $slice_width}]
 set north [expr {$top - $slice_height}]
 set centre [expr {$left + $slice_width + $channel}]
 
@@ -31,6 +30,11 @@ set centre [expr {$left + $slice_width + $channel}]
 # must fall on both 48 nm track pitches, and on the 54 nm site for x.
 source $::env(NCS_FLOW)/lib/macro_grid.tcl
 set feed_x [expr {floor($centre / 0.432) * 0.432}]
+
+# Put the east slices one channel east of the feed, on the same grid
+# Flush with the core's east edge they stood 12.096 um from the feed, over
+# the 12 um channel limit, once the feed was moved onto the track grid.
+set east [expr {floor(($feed_x + $feed_width + $channel) / 0.432) * 0.432}]
 set feed_y [track_row [expr {$top - $feed_height}] $bottom]
 
 set places [dict create \
