@@ -24,12 +24,13 @@ if {[info exists ::env(NCS_PARTITION_CHAINS)]} {
 
 # Find the next chain element behind a net
 # Buffers and inverters on the way are followed, and each inverter is
-# counted. The result is a list of {kind object inversions} for every scan
+# counted, up to 64 stages (long-net and hold buffers string many on a top
+# chain). The result is a list of {kind object inversions} for every scan
 # input, partition scan input or port that the net reaches.
 proc chain_successors {net} {
   set found {}
   set front [list [list $net 0]]
-  for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $front]} {incr depth} {
     set further {}
     foreach entry $front {
       lassign $entry net inversions

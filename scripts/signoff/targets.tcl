@@ -158,6 +158,9 @@ if {$selftest} {
   # Route a signal on M7 through the first band
   set tech [[$top getDataBase] getTech]
   set net [$top findNet cmd_valid]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
   set wire [odb::dbWire_create $net]
   set encoder [odb::dbWireEncoder]
   $encoder begin $wire
