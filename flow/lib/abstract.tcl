@@ -48,9 +48,10 @@ if {$corner eq "slow"} {
 # Open the obstructions only in front of the signal pins
 # write_abstract_lef covers each layer over the core or the whole die, over
 # the pins on the die edge too. Each layer's cover becomes an inner part,
-# 0.2 um back from every edge of the die, and four edge strips, and the strips leave a window 0.07 um either
-# side of each signal pin on that layer, so the top reaches a pin only from
-# outside the partition and only at the pin. (Strips opened along the whole
+# 0.2 um back from every edge of the die, and four edge strips, and the
+# strips leave a window 0.07 um either side of each signal pin on that
+# layer, so the top reaches a pin only from outside the partition and only
+# at the pin. (Strips opened along the whole
 # edge let the top's wires run over the partition's own wires there, which
 # shorted pins of the feed in the top's layout. With 0.05 um the router
 # found no access point for one pin of the feed.)
