@@ -72,22 +72,34 @@ if {$corner eq "slow"} {
     }
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        set layer [[$box getTechLayer] getName]
+        set pin_layer [$box getTechLayer]
+        # The window opens on the pin's layer and on the layers just below
+        # and above it, so that the top may reach the pin by a via too
+        set layers [list [$pin_layer getName]]
+        set level [$pin_layer getRoutingLevel]
+        set tech [[ord::get_db] getTech]
+        foreach other [$tech getLayers] {
+          if {[$other getType] eq "ROUTING" && abs([$other getRoutingLevel] - $level) == 1} {
+            lappend layers [$other getName]
+          }
+        }
         set x0 [expr {[$box xMin] / $micron}]
         set y0 [expr {[$box yMin] / $micron}]
         set x1 [expr {[$box xMax] / $micron}]
         set y1 [expr {[$box yMax] / $micron}]
-        if {$x0 < $depth} {
-          dict lappend windows $layer,left [list [expr {$y0 - $margin}] [expr {$y1 + $margin}]]
-        }
-        if {$x1 > $width - $depth} {
-          dict lappend windows $layer,right [list [expr {$y0 - $margin}] [expr {$y1 + $margin}]]
-        }
-        if {$y0 < $depth} {
-          dict lappend windows $layer,bottom [list [expr {$x0 - $margin}] [expr {$x1 + $margin}]]
-        }
-        if {$y1 > $height - $depth} {
-          dict lappend windows $layer,top [list [expr {$x0 - $margin}] [expr {$x1 + $margin}]]
+        foreach layer $layers {
+          if {$x0 < $depth} {
+            dict lappend windows $layer,left [list [expr {$y0 - $margin}] [expr {$y1 + $margin}]]
+          }
+          if {$x1 > $width - $depth} {
+            dict lappend windows $layer,right [list [expr {$y0 - $margin}] [expr {$y1 + $margin}]]
+          }
+          if {$y0 < $depth} {
+            dict lappend windows $layer,bottom [list [expr {$x0 - $margin}] [expr {$x1 + $margin}]]
+          }
+          if {$y1 > $height - $depth} {
+            dict lappend windows $layer,top [list [expr {$x0 - $margin}] [expr {$x1 + $margin}]]
+          }
         }
       }
     }
