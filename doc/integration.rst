@@ -213,6 +213,15 @@ the fast view the slow clock to output), with the level's ``func``
 constraints read without port drivers and with the built clock tree
 propagated, so every arc counts the level's own insertion delay.
 
+A partition's LEF gives its supply pins as the M5 straps in pieces of
+5.4 um, so that a static drop analysis of the top spreads the partition's
+current along its straps. Its obstructions cover M1 to M5 but for a strip
+0.2 um wide along every edge, where the top reaches the pins. The top's
+router can run wires in that strip over the partition's own wires, which
+the LEF does not show. The top's layout has shorts and DRC markers there,
+listed as open in ``signoff/pending``. Route nothing along a partition's
+edge inside that strip.
+
 .. list-table::
    :header-rows: 1
 

@@ -27,3 +27,17 @@ ncs_slice,setup_slack_ns,0.046011
 ncs_slice,synth_cells,20405
 ncs_slice,timed_endpoints,16531
 ncs_slice,wire_length_um,111534
+ncs_top,bench_cycles_per_lag,1344
+ncs_top,cell_area_um2,2276.1
+ncs_top,core_area_um2,82055.5
+ncs_top,die_area_um2,84756.1
+ncs_top,excepted_endpoints,5502
+ncs_top,exceptions,20
+ncs_top,hold_slack_ns,0.00681
+ncs_top,max_delays_ns,1
+ncs_top,period_ns,1
+ncs_top,power_mw,209.913
+ncs_top,setup_slack_ns,0.024997
+ncs_top,synth_cells,14278
+ncs_top,timed_endpoints,15258
+ncs_top,wire_length_um,142769

@@ -40,9 +40,10 @@ Causes and what followed
   along every edge of every layer open, so that the top could reach the
   pins. The top's router then ran wires inside that strip, over the
   partitions' own wires: the shorts join feed pins on its east edge, and the
-  bends sit in the strip along the top edge of ``u_slice1``. The views now
-  keep the strips covered but for a window 0.05 um either side of each signal
-  pin (``flow/lib/abstract.tcl``).
+  bends sit in the strip along the top edge of ``u_slice1``. Views that keep
+  the strips covered but for a window at each signal pin were tried next
+  (``top-signoff-6``); they left one feed pin without router access, so the
+  open strip stays.
 - IR drop: the loss in the partitions' own M5 straps rose to 43% of the
   whole, against 33% in trial e of ``top-ir-1``, and the worst point is the
   feed's injection point. The top's analysis injects an instance's current
@@ -54,4 +55,5 @@ Causes and what followed
   flow's last estimate had met; the top now repairs setup with a 20 ps
   margin.
 
-The next run (``top-signoff-6``) rebuilds the top on the corrected views.
+The next run (``top-signoff-6``) rebuilds the top on the corrected views,
+with the east slices moved one channel from the feed.

@@ -14,41 +14,57 @@ banks and reference generation) and four instances of the correlator slice `ncs_
 
 ## Status
 
-The design is not signed off. Every level is routed to GDS with no router marker. The slice and
-the feed partition each give SIGNOFF PASS (`runs/partition-signoff-pass.rst`). The top has had
-partial runs only: it meets setup and hold in both modes, and its open items are the slice clock
-branches (`signoff/pending`), the checks not yet run there, and flat timing on the routed levels. The RTL is frozen at commit `870aaa7` (`runs/rtl-freeze.rst`). The table gives each target
-beside its measured figure and the run that gave it.
+The design is not signed off. The slice and the feed partition each give SIGNOFF PASS from a
+clean rebuild (`slice-rebuild-1`, `feed-rebuild-1` in `runs/runs.csv`). The top's whole
+sign-off run (`runs/top-signoff-6.rst`) passes 26 checks, setup, hold and IR drop among them,
+and fails two: LVS finds 7 shorts and DRC 2 markers, all on the partitions' edges, where the
+partitions' views leave a strip open to the top's router (`signoff/pending`). The project's own
+checks miss two targets: flat timing fails functional-mode setup by 12.9 ps on two scan
+outputs that cross the die from a west slice to the east edge, and the final cell count is 24.9%
+over the estimate. The RTL is frozen
+at commit `870aaa7` (`runs/rtl-freeze.rst`). The table gives each target beside its measured
+figure and the run that gave it.
+
+The rebuild ran the steps of `make signoff` from a fresh clone: each partition with
+`NUM_CORES=4`, its views, its sign-off run, then the top with `NUM_CORES=8` and its sign-off
+run, then `scripts/signoff/run_all.sh`. The top was built three times on that clone
+(`top-signoff-4` to `top-signoff-6`), with the partitions' views written again from the same
+routed partitions before the last one. The target `make signoff` itself, which runs the same
+steps in one go, was not run in one piece.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Cycles per lag | at most 1,344 | 1,344 | bench run `workload` |
-| Bench | every run passes | 10 of 10 runs pass, about 30 s together | `signoff run ... --only bench` at each level |
-| Coverage (lines, branches) | at least 90% each | top 99.2%, 98.3%; slice 100%, 100% | `--only coverage`; `slice-signoff-1` |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 28, 17; slice 29, 19; survivors in `tb/README.rst` | `--only mutants`; `slice-signoff-1` |
-| Slice cells (first synthesis) | about 20,000 | 20,409 at `LANES` = 4 (24,921 at 5) | `runs/slice-lanes.rst` |
-| Feed cells (first synthesis) | about 20,000, limit 40,000 | 28,512 | `runs/feed-place-1.rst` |
-| Top's own cells (first synthesis) | about 13,000, limit 26,000 | 14,278 | `runs/top-place-1.rst` |
-| Placed cells, all levels | about 113,000 | 122,617 (4 x 20,133 + 28,332 + 13,753) | place runs; `scripts/signoff/targets.tcl` |
+| Bench | every run passes | 10 of 10 runs pass at every level | `slice-rebuild-1`, `feed-rebuild-1`, `top-signoff-6` |
+| Coverage (lines, branches) | at least 90% each | top 99.2%, 98.3%; slice 100%, 100%; feed 99.2%, 99.2% | same runs |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 28, 17; slice 29, 19; feed 29, 20; survivors in `tb/README.rst` | same runs |
+| Slice cells (first synthesis) | about 20,000 | 20,405 at `LANES` = 4 (24,921 at 5) | `slice-rebuild-1`; `runs/slice-lanes.rst` |
+| Feed cells (first synthesis) | about 20,000, limit 40,000 | 28,512 | `feed-rebuild-1` |
+| Top's own cells (first synthesis) | about 13,000, limit 26,000 | 14,278 | `top-signoff-6` |
+| Placed cells, all levels | about 113,000 (within 15%) | 141,090 in the final databases (4 x 22,608 + 34,032 + 16,626), +24.9%: missed; clock, hold and long-net buffers included | `scripts/signoff/targets.tcl` on `top-signoff-6` |
 | SRAMs | 25 | 25 (4 x 4 + 8 + 1) | `scripts/signoff/targets.tcl` |
 | Slice utilization | 54% | 52.9% placed (122.04 x 95.04 um) | `runs/slice-place-1.rst` |
 | Feed utilization | 52% | 52.4% placed (138.24 x 140.4 um) | `runs/feed-place-1.rst` |
 | Top outline | 2:1 | 410.64 x 206.4 um (1.99:1) | `runs/top-place-1.rst` |
-| Channels between partitions | at most 12 um | 11.88 um to 12.00 um | `scripts/signoff/targets.tcl` |
-| Sample path, bank read to lane inputs | at most 6 cycles, equal in all slices | 5 cycles in all four slices | `scripts/signoff/targets.tcl` (register trace) |
-| Setup slack at SS, func, routed | not negative | slice +46.0 ps, feed +24.5 ps, top +43.8 ps | `slice-signoff-1`, `feed-signoff-1`, `top-signoff-1` |
-| Hold slack, worst mode and corner | not negative | slice +1.5 ps, feed +3.2 ps, top +7.3 ps | `partition-signoff-pass`, `top-signoff-1` (re-run) |
-| Flat timing across the levels | no negative slack | not run on the routed levels | |
-| SLVT share | at most 25% of cells | slice 0%, feed 0%, top 3 of 13,753 cells | `scripts/signoff/targets.tcl` |
-| Static IR drop | 0.75% in a partition, 2.25% at the top | slice 0.34%, feed 0.57%, top not run | `slice-signoff-1`, `feed-signoff-1` |
-| Reserved M7 bands | no top-level shape in a band | none of 1,632 M7 shapes in a band | `scripts/signoff/targets.tcl` |
-| DRC, LVS | clean | slice and feed clean; top not run | `partition-signoff-pass` |
-| Sign-off verdict | SIGNOFF PASS at every level | slice PASS, feed PASS, top not run in full | `partition-signoff-pass` |
-| Clock-tree slew at the top | within Liberty's limit | two slice clock buffers at 344 ps against 320 ps (open) | `top-signoff-1` |
+| Channels between partitions | at most 12 um | 11.664 um to 11.880 um | `scripts/signoff/targets.tcl` on `top-signoff-6` |
+| Sample path, bank read to lane inputs | at most 6 cycles, equal in all slices | 5 cycles in all four slices (2 feed, 0 top, 3 slice) | `scripts/signoff/targets.tcl` (register trace) |
+| Clock at the five partition pins | equal latency | 171.4 to 175.0 ps at SS, by a two-stage trunk; the top's registers at 405.6 ps, the partitions' own registers 225 ps after their pins | `top-signoff-6` flow (`flow/top/clock_trunk.tcl`) |
+| Setup slack at SS, routed | not negative | slice +45.9 ps, feed +28.0 ps, top +25.0 ps | `slice-rebuild-1`, `feed-rebuild-1`, `top-signoff-6` |
+| Hold slack, worst mode and corner | not negative | slice +1.8 ps, feed +2.9 ps, top +6.8 ps | same runs |
+| Flat timing across the levels | no negative slack | func: hold +5.6 ps, setup -12.9 ps on 2 scan outputs of the west slices (`scan_out[1]` of `u_slice0`, `scan_out[4]` of `u_slice1`), missed; shift: setup +705.6 ps, hold +5.6 ps | `scripts/signoff/flat_timing.tcl` on `top-signoff-6` |
+| SLVT share | at most 25% of cells | slice 0.3%, feed 0.3%, top 1.1% | `scripts/signoff/targets.tcl` |
+| Static IR drop | 0.75% in a partition, 2.25% at the top, 3% summed | slice 0.34%, feed 0.57%, top 1.45% (VSS) and 0.88% (VDD); top and feed summed 2.01% | `slice-rebuild-1`, `feed-rebuild-1`, `top-signoff-6` |
+| Reserved M7 bands | no top-level shape in a band | none of 4,361 top-level M7 shapes in a band | `scripts/signoff/targets.tcl` |
+| DRC, LVS | clean | slice and feed clean; top: 2 DRC markers (on 177 of 882 windows) and 7 LVS shorts, open | `top-signoff-6` |
+| Scan shift through every chain | every chain shifts | all 4 slice, 6 feed and 26 top chains shift, longest 969 flops | `scripts/signoff/scan_shift.sh` |
+| Sign-off verdict | SIGNOFF PASS at every level | slice PASS, feed PASS, top FAIL (drc, lvs) | `slice-rebuild-1`, `feed-rebuild-1`, `top-signoff-6` |
 
 The `runs/*.rst` records give the tool's own lines for each figure, and `runs/runs.csv` the
 table of runs. `scripts/signoff/run_all.sh` runs the project's own checks (four-state
-simulation, scan shift through every chain, the targets above and flat timing).
+simulation, scan shift through every chain, the targets above and flat timing), each with a
+self-test that plants a fault. Flat timing joins the partitions' and the top's parasitics of
+every net that crosses a partition's edge (`scripts/signoff/merge_spef.py`); read apart, OpenSTA
+left those nets without the top's wire.
 
 ## Using the repository
 
