@@ -21,16 +21,16 @@ and fails two: LVS finds 7 shorts and DRC 2 markers, all on the partitions' edge
 partitions' views leave a strip open to the top's router (`signoff/pending`). The project's own
 checks miss two targets: flat timing fails functional-mode setup by 12.9 ps on two scan
 outputs that cross the die from a west slice to the east edge, and the final cell count is 24.9%
-over the estimate. The RTL is frozen
-at commit `870aaa7` (`runs/rtl-freeze.rst`). The table gives each target beside its measured
+over the estimate. The RTL is frozen at commit `870aaa7` (`runs/rtl-freeze.rst`). The table gives each target beside its measured
 figure and the run that gave it.
 
-The rebuild ran the steps of `make signoff` from a fresh clone: each partition with
-`NUM_CORES=4`, its views, its sign-off run, then the top with `NUM_CORES=8` and its sign-off
-run, then `scripts/signoff/run_all.sh`. The top was built three times on that clone
-(`top-signoff-4` to `top-signoff-6`), with the partitions' views written again from the same
-routed partitions before the last one. The target `make signoff` itself, which runs the same
-steps in one go, was not run in one piece.
+The rebuild ran the steps of `make signoff` from a fresh clone, not the target itself in one
+go: each partition with `NUM_CORES=4`, its views and its sign-off run, then the top with
+`NUM_CORES=8` (`top-signoff-4`, `top-signoff-5`). The last top (`top-signoff-6`) was built with
+`NUM_CORES=7` in a second clone that took over the partitions' builds; there the partitions'
+LEF views were written again by `flow/lib/abstract.tcl` (slow corner) from the same routed
+partitions, and the top's sign-off ran with `-j 12`. `scripts/signoff/run_all.sh` then ran on
+that build.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
