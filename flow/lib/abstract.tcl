@@ -45,40 +45,128 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $lef
 }
 
-# Open the pin edges of the obstructions
-# The blocked layers reach the die edge where the M5 straps end, and would
-# cover the signal pins there. Pull every obstruction 0.2 um back from the
-# edge, so the top reaches each pin from outside the partition.
-# This open strip lets the top's router run wires over the partition's own
-# wires along its edge: sign-off's LVS found 7 shorts between feed pins
-# (top-signoff-5). Keeping the strips covered but for a window at each
-# signal pin (on its layer, or on the layers above and below as well) left
-# one feed pin, ref_e_addr[0], with no access point for the top's router
-# (DRT-0073), so the strip stays open and the shorts are an open item.
+# Open the obstructions only in front of the signal pins
+# write_abstract_lef covers each layer over the whole die, over the pins on
+# the die edge too. Each layer's cover becomes an inner part, 0.2 um back
+# from every edge, and four edge strips with a window at each signal pin on
+# that layer, so the top reaches a pin only from outside and only at the
+# pin. Strips left open along the whole edge let the top's wires run over
+# the partition's own wires there, which shorted partition pins in the top.
+# The window reaches 0.08 um past each side of the pin. An obstruction
+# piece wider than 25 nm counts as wide metal on M4 and M5, which must stand
+# 72 nm from other metal, so windows of 0.05 and 0.07 um left every pin
+# without a legal access point (DRT-0073).
 if {$corner eq "slow"} {
-  set die [[ord::get_db_block] getDieArea]
+  set block [ord::get_db_block]
   set micron [expr {double([[ord::get_db] getDbuPerMicron])}]
-  set right [expr {[$die xMax] / $micron - 0.2}]
-  set top [expr {[$die yMax] / $micron - 0.2}]
+  set die [$block getDieArea]
+  set width [expr {[$die xMax] / $micron}]
+  set height [expr {[$die yMax] / $micron}]
+  set depth 0.2
+  set margin 0.08
+
+  # Windows along each edge of each layer, as intervals along the edge
+  set windows [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set x0 [expr {[$box xMin] / $micron}]
+        set y0 [expr {[$box yMin] / $micron}]
+        set x1 [expr {[$box xMax] / $micron}]
+        set y1 [expr {[$box yMax] / $micron}]
+        if {$x0 < $depth} {
+          dict lappend windows $layer,left [list [expr {$y0 - $margin}] [expr {$y1 + $margin}]]
+        }
+        if {$x1 > $width - $depth} {
+          dict lappend windows $layer,right [list [expr {$y0 - $margin}] [expr {$y1 + $margin}]]
+        }
+        if {$y0 < $depth} {
+          dict lappend windows $layer,bottom [list [expr {$x0 - $margin}] [expr {$x1 + $margin}]]
+        }
+        if {$y1 > $height - $depth} {
+          dict lappend windows $layer,top [list [expr {$x0 - $margin}] [expr {$x1 + $margin}]]
+        }
+      }
+    }
+  }
+
+  # The parts of [from, to] outside the windows
+  proc outside_windows {from to intervals} {
+    set parts {}
+    set start $from
+    foreach interval [lsort -real -index 0 $intervals] {
+      lassign $interval low high
+      if {$low > $start} {
+        lappend parts [list $start [expr {min($low, $to)}]]
+      }
+      set start [expr {max($start, $high)}]
+      if {$start >= $to} {
+        break
+      }
+    }
+    if {$start < $to} {
+      lappend parts [list $start $to]
+    }
+    return $parts
+  }
+
+  proc rect_line {indent x0 y0 x1 y1} {
+    return [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $x0 $y0 $x1 $y1]
+  }
+
   set handle [open $lef]
   set lines [split [read $handle] "\n"]
   close $handle
   set inside 0
+  set layer ""
   set result {}
+  set cut 0
   foreach line $lines {
     if {[string trim $line] eq "OBS"} {
       set inside 1
     } elseif {[string trim $line] eq "END"} {
       set inside 0
     }
-    if {$inside && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
-      set line [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent [expr {max($x0, 0.2)}] [expr {max($y0, 0.2)}] [expr {min($x1, $right)}] [expr {min($y1, $top)}]]
+    if {$inside && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      lappend result $line
+      continue
+    }
+    if {$inside && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]
+        && $x1 - $x0 > $width / 2 && $y1 - $y0 > $height / 2} {
+      incr cut
+      lappend result [rect_line $indent $depth $depth [expr {$width - $depth}] [expr {$height - $depth}]]
+      foreach {edge along} [list left $height right $height bottom $width top $width] {
+        set intervals [expr {[dict exists $windows $layer,$edge] ? [dict get $windows $layer,$edge] : {}}]
+        if {$edge in {left right}} {
+          set parts [outside_windows 0.0 $height $intervals]
+        } else {
+          set parts [outside_windows $depth [expr {$width - $depth}] $intervals]
+        }
+        foreach part $parts {
+          lassign $part low high
+          switch $edge {
+            left { lappend result [rect_line $indent 0.0 $low $depth $high] }
+            right { lappend result [rect_line $indent [expr {$width - $depth}] $low $width $high] }
+            bottom { lappend result [rect_line $indent $low 0.0 $high $depth] }
+            top { lappend result [rect_line $indent $low [expr {$height - $depth}] $high $height] }
+          }
+        }
+      }
+      continue
     }
     lappend result $line
+  }
+  if {!$cut} {
+    utl::error FLW 850 "Views: no obstruction of $lef covers most of the partition; the pin windows were not cut."
   }
   set handle [open $lef w]
   puts -nonewline $handle [join $result "\n"]
   close $handle
+  utl::info FLW 851 "Views: $cut layer covers cut into an inner part and edge strips with pin windows."
 }
 # Split the supply pins into pieces along their straps
 # A partition draws its current all along its straps, from the rows under

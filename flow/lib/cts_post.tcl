@@ -126,6 +126,14 @@ if {[info exists ::env(NCS_CLOCK_INSERTION_PS)]} {
     lassign $entry name pin buffer early
     set target [expr {max($target, [pin_arrival $pin] + $early)}]
   }
+
+  # Take the measured arrival of the partitions' registers where it is given
+  # The trunk runs on M6 and M7 once routed, but is timed here with the
+  # generic clock wire, about 45 ps slower to the slice pins, so the pin
+  # arrival plus the insertion delay overshoots the partitions' registers.
+  if {[info exists ::env(NCS_REGISTER_ARRIVAL_PS)]} {
+    set target $::env(NCS_REGISTER_ARRIVAL_PS)
+  }
   set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set pads 0
   set latency [mean_clock_arrival clk slow]

@@ -72,6 +72,14 @@ export POST_GLOBAL_PLACE_TCL = $(NCS_FLOW)/top/post_global_place.tcl
 # its tree alone is shorter than the partitions'.
 export NCS_PARTITION_INSERTION_PS = 225
 export NCS_CLOCK_INSERTION_PS = 280
+
+# Pad target for the top's registers
+# Flat timing of the routed levels put the partitions' registers at a mean
+# 369 to 376 ps after the clk port at SS, and the top's own at 407 ps, since
+# the trunk's estimate at CTS runs slow (top-signoff-6). Port budgets are
+# taken at the mean register arrival, which the top alone sees at its own
+# registers, so the top met two scan outputs that the flat timing missed.
+export NCS_REGISTER_ARRIVAL_PS = 372
 export NCS_CLOCK_TRUNK_TCL = $(NCS_FLOW)/top/clock_trunk.tcl
 
 # Final report
