@@ -65,10 +65,26 @@ south-edge port to the partitions (``flow/top/clock_trunk.tcl``): one buffer
 mouth of each channel between the north and south slices, and each of those
 drives the two slice ``clk`` pins in its channel. The feed's branch gets
 delay buffers until it arrives with the slices, so all five partition pins
-see one latency, within 4 ps at the slow corner. The top's own registers are
-then padded, between the port and the first stage of their tree, to that
-latency plus the partitions' 225 ps, so the registers of all levels switch
-together and the segments above hold at every level.
+see one latency, within 4 ps at the slow corner by the flow's estimate.
+Extracted, the feed's pin is clocked 30 ps after the slices' pins, but its
+tree is about as much shorter, so the registers of all five partitions
+switch within 6 ps of each other (369.5 to 375.5 ps at the slow corner, flat
+timing of ``top-signoff-6``). The top's own registers are
+then padded, between the port and the first stage of their tree, to the
+mean arrival of the partitions' registers, so the registers of all levels
+switch together and the segments above hold at every level.
+
+That arrival is taken from flat timing of the routed levels, 372 ps at the
+slow corner (``NCS_REGISTER_ARRIVAL_PS`` in ``flow/top/config.mk``), not
+from the partition pins plus 225 ps. The trunk is routed on M6 and M7, but
+the flow times it at CTS with the platform's clock wire, which puts the
+slice pins about 45 ps late (172 to 175 ps, against 126 to 130 ps once
+extracted). Padding to that estimate left the top's registers 31 ps after
+the partitions' registers. Because port budgets are set at the mean
+register arrival, which the top alone takes from its own registers, the
+top then held its outputs to a later reference than flat timing does. If
+the trunk or the partitions change, measure the arrival again in flat
+timing of the routed levels and update the setting.
 
 The partitions' timing views are written with the built tree propagated, so
 each arc from ``clk`` counts the partition's insertion delay. The top times

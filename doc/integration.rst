@@ -215,12 +215,13 @@ propagated, so every arc counts the level's own insertion delay.
 
 A partition's LEF gives its supply pins as the M5 straps in pieces of
 5.4 um, so that a static drop analysis of the top spreads the partition's
-current along its straps. Its obstructions cover M1 to M5 but for a strip
-0.2 um wide along every edge, where the top reaches the pins. The top's
-router can run wires in that strip over the partition's own wires, which
-the LEF does not show. The top's layout has shorts and DRC markers there,
-listed as open in ``signoff/pending``. Route nothing along a partition's
-edge inside that strip.
+current along its straps. Its obstructions cover M1 to M5 over the whole
+partition but for a window at each signal pin, on the pin's layer only,
+0.2 um deep from the edge and 0.08 um wider than the pin on each side. The
+top reaches a pin only along the pin's own track from outside. The window
+must stay at least 72 nm wider than the pin, because a piece of
+obstruction over 25 nm wide counts as wide metal on M4 and M5, and a
+narrower window leaves the pin no legal access point (DRT-0073).
 
 .. list-table::
    :header-rows: 1
