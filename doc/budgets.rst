@@ -66,10 +66,10 @@ mouth of each channel between the north and south slices, and each of those
 drives the two slice ``clk`` pins in its channel. The feed's branch gets
 delay buffers until it arrives with the slices, so all five partition pins
 see one latency, within 4 ps at the slow corner by the flow's estimate.
-Extracted, the feed's pin is clocked 30 ps after the slices' pins, but its
+Extracted, the feed's pin is clocked 27 ps after the slices' pins, but its
 tree is about as much shorter, so the registers of all five partitions
-switch within 6 ps of each other (369.5 to 375.5 ps at the slow corner, flat
-timing of ``top-signoff-6``). The top's own registers are
+switch within 6 ps of each other (366.0 to 371.3 ps at the slow corner, flat
+timing of ``make-signoff-1``). The top's own registers are
 then padded, between the port and the first stage of their tree, to the
 mean arrival of the partitions' registers, so the registers of all levels
 switch together and the segments above hold at every level.
@@ -80,7 +80,8 @@ from the partition pins plus 225 ps. The trunk is routed on M6 and M7, but
 the flow times it at CTS with the platform's clock wire, which puts the
 slice pins about 45 ps late (172 to 175 ps, against 126 to 130 ps once
 extracted). Padding to that estimate left the top's registers 31 ps after
-the partitions' registers. Because port budgets are set at the mean
+the partitions' registers (``top-signoff-6``). Padded to 372 ps, they
+switch at 373.3 ps (``make-signoff-1``). Because port budgets are set at the mean
 register arrival, which the top alone takes from its own registers, the
 top then held its outputs to a later reference than flat timing does. If
 the trunk or the partitions change, measure the arrival again in flat

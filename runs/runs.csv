@@ -24,3 +24,6 @@ feed-rebuild-1,feed,GDS,28.0,0,2.9,0,0,19409
 top-signoff-5,top,GDS,-8.0,-8.0,9.8,0,3 (sampled windows),84756
 top-signoff-6,top,GDS,25.0,0,6.8,0,2 (sampled windows),84756
 top-signoff-7,top,GDS,20.9,0,11.5,0,0 (sampled windows),84756
+make-signoff-1,slice,GDS,45.9,0,1.8,0,0,11599
+make-signoff-1,feed,GDS,28.0,0,2.9,0,0,19409
+make-signoff-1,top,GDS,20.9,0,11.5,0,0 (sampled windows),84756
