@@ -27,3 +27,4 @@ top-signoff-7,top,GDS,20.9,0,11.5,0,0 (sampled windows),84756
 make-signoff-1,slice,GDS,45.9,0,1.8,0,0,11599
 make-signoff-1,feed,GDS,28.0,0,2.9,0,0,19409
 make-signoff-1,top,GDS,20.9,0,11.5,0,0 (sampled windows),84756
+slice-hold-margin-1,slice,global route,0,0,8.0 (estimate),0,not run,11599
