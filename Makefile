@@ -41,6 +41,7 @@ help:
 	@echo "Top clock latency, estimate against extraction: clock-latency LATENCY_BUILD=<build>."
 	@echo "Late ECO: eco-source slice-eco-synth slice-eco (slice-eco-gds slice-eco-views), slice-eco-image, eco-bench-check, top-eco. Hand-off: handoff."
 	@echo "ECO endpoint slack against the closed slice: eco-endpoints [ENDPOINTS_CLOSED=<so dir> ENDPOINTS_ECO=<so dir>], eco-endpoints-selftest."
+	@echo "Busy share of every macro and gated unit over the workload run: activity."
 
 # Synthesis, then the scan flop swap on the synthesised database
 # Later steps take the swapped database as final, so that a changed source
@@ -522,3 +523,8 @@ clock-latency:
 	  NCS_CTS_LOG=$(LATENCY_CTS_LOG) NCS_PARTITION_LIBS="$(LATENCY_LIBS)" NCS_SDC=$(CURDIR)/constraints/ncs_top_func.sdc \
 	  NCS_CLOCK_TRUNK_LAYERS="$(LATENCY_TRUNK_LAYERS)" NCS_OUT=$(LATENCY_OUT) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -exit -threads 2 $(CURDIR)/scripts/clock_latency.tcl
+
+# Busy share of the macros and the gated units over the workload run
+.PHONY: activity
+activity:
+	env NUM_CORES=$(NUM_CORES) bash scripts/activity.sh
