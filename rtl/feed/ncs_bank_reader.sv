@@ -14,6 +14,7 @@ module ncs_bank_reader
   input  logic [4:0]          request_passes,
   input  logic                request_both,
   output logic                ready,
+  output logic                busy,
 
   // Banks (bank 4s + 2o + a)
   output logic [7:0]          bank_read,
@@ -320,6 +321,7 @@ module ncs_bank_reader
   end
 
   assign ready = state_q == IDLE;
+  assign busy = !ready || sram_stage_q.valid || data_stage_q.valid || smp_valid_q;
   assign bank_read = read_q;
   assign bank_read_addr = read_addr_q;
   assign smp_data = smp_data_q;

@@ -119,6 +119,9 @@ module ncs_feed
   logic [4:0]          read_passes;
   logic                read_both;
   logic                read_ready;
+  logic                reader_busy;
+  logic                reader_open;
+  logic                reader_clk;
 
   logic [7:0]          bank_write;
   logic [3:0][7:0]     bank_write_addr;
@@ -253,6 +256,8 @@ module ncs_feed
 
   ncs_sample_banks u_banks (
     .clk        (clk),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
     .write      (bank_write),
     .write_addr (bank_write_addr),
     .write_data (bank_write_data),
@@ -261,9 +266,20 @@ module ncs_feed
     .read_data  (bank_read_data)
   );
 
+  // Gate the reader and the sample bus
+  // The gate stays open until the last beat has left the pin registers.
+  assign reader_open = read_valid | reader_busy | smp_w_valid | smp_e_valid | ~core_rst_n;
+
+  ncs_clock_gate u_gate_reader (
+    .clk         (clk),
+    .enable      (reader_open),
+    .test_enable (test_mode),
+    .gclk        (reader_clk)
+  );
+
   // Read passes out of the banks
   ncs_bank_reader u_reader (
-    .clk            (clk),
+    .clk            (reader_clk),
     .rst_n          (core_rst_n),
     .request_valid  (read_valid),
     .request_set    (read_set),
@@ -273,6 +289,7 @@ module ncs_feed
     .request_passes (read_passes),
     .request_both   (read_both),
     .ready          (read_ready),
+    .busy           (reader_busy),
     .bank_read      (bank_read),
     .bank_read_addr (bank_read_addr),
     .bank_read_data (bank_read_data),
@@ -287,6 +304,7 @@ module ncs_feed
   ncs_refgen u_refgen (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
     .gen_valid (generate_valid),
     .gen_crs   (generate_crs),
     .gen_nid2  (generate_nid2),
@@ -309,6 +327,7 @@ module ncs_feed
   // Drive both broadcast copies from their own registers
   ncs_feed_out u_out_west (
     .clk            (clk),
+    .sample_clk     (reader_clk),
     .rst_n          (core_rst_n),
     .smp_data_next  (smp_data),
     .smp_valid_next (smp_valid),
@@ -330,6 +349,7 @@ module ncs_feed
 
   ncs_feed_out u_out_east (
     .clk            (clk),
+    .sample_clk     (reader_clk),
     .rst_n          (core_rst_n),
     .smp_data_next  (smp_data),
     .smp_valid_next (smp_valid),

@@ -4,6 +4,7 @@ module ncs_refgen
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Requests
   input  logic        gen_valid,
@@ -31,6 +32,8 @@ module ncs_refgen
     DRAIN
   } state_t;
 
+  logic               generator_open;
+  logic               generator_clk;
   state_t             state;
   logic               start;
   logic               crs;
@@ -57,12 +60,24 @@ module ncs_refgen
   logic [3:0]         quant_sample;
   logic               pack_done;
 
+  // Gate the generator between requests
+  // The gate stays open until done has fallen and the state is back in IDLE,
+  // because both of them need edges after the last reference write.
+  assign generator_open = gen_valid || (state != IDLE) || pack_done || !rst_n;
+
+  ncs_clock_gate u_gate_generator (
+    .clk         (clk),
+    .enable      (generator_open),
+    .test_enable (test_mode),
+    .gclk        (generator_clk)
+  );
+
   assign gen_ready = rst_n && (state == IDLE);
   assign start = gen_valid && gen_ready;
   assign gen_done = pack_done;
 
   // Hold the request
-  always_ff @(posedge clk) begin
+  always_ff @(posedge generator_clk) begin
     if (start) begin
       crs <= gen_crs;
       nid2 <= gen_nid2;
@@ -75,7 +90,7 @@ module ncs_refgen
   // Offset the CRS elements by (v + pci mod 6) mod 6
   assign pci_mod6 = 3'(pci % 9'd6);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge generator_clk) begin
     if (sym == 3'd0) begin
       crs_shift <= pci_mod6;
     end else if (pci_mod6 >= 3'd3) begin
@@ -86,8 +101,8 @@ module ncs_refgen
   end
 
   // Sequence the request
-  // The bin counter runs freely so that the IFFT keeps flushing, and restarts with the first frame.
-  always_ff @(posedge clk) begin
+  // The bin counter steps on every edge so that the IFFT keeps flushing, and restarts with the first frame.
+  always_ff @(posedge generator_clk) begin
     if (!rst_n) begin
       state <= IDLE;
       bin <= 7'd0;
@@ -131,7 +146,7 @@ module ncs_refgen
   end
 
   ncs_refgen_gold u_gold (
-    .clk   (clk),
+    .clk   (generator_clk),
     .rst_n (rst_n),
     .start (start && gen_crs),
     .pci   (gen_pci),
@@ -143,7 +158,7 @@ module ncs_refgen
   );
 
   ncs_refgen_map u_map (
-    .clk       (clk),
+    .clk       (generator_clk),
     .rst_n     (rst_n),
     .start     (start),
     .crs       (crs),
@@ -159,7 +174,7 @@ module ncs_refgen
   );
 
   ncs_refgen_ifft u_ifft (
-    .clk       (clk),
+    .clk       (generator_clk),
     .rst_n     (rst_n),
     .in_valid  (map_valid),
     .in_index  (map_index),
@@ -172,7 +187,7 @@ module ncs_refgen
   );
 
   ncs_refgen_quant u_quant (
-    .clk        (clk),
+    .clk        (generator_clk),
     .rst_n      (rst_n),
     .crs        (crs),
     .in_valid   (ifft_valid),
@@ -185,7 +200,7 @@ module ncs_refgen
   );
 
   ncs_refgen_pack u_pack (
-    .clk       (clk),
+    .clk       (generator_clk),
     .rst_n     (rst_n),
     .start     (start),
     .crs       (crs),
