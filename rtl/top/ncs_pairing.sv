@@ -3,6 +3,7 @@ module ncs_pairing
   import ncs_pkg::*;
 (
   input  logic               clk,
+  input  logic               store_clk,
   input  logic               rst_n,
 
   // Group scores of one pass
@@ -20,7 +21,9 @@ module ncs_pairing
   output logic [SCORE_W:0]   cand_sum,
   output logic               cand_timing,
   output logic [LAG_W-1:0]   cand_lag,
-  output logic               cand_last
+  output logic               cand_last,
+
+  output logic               busy
 );
 
   logic [63:0]        store_rdata;
@@ -51,9 +54,10 @@ module ncs_pairing
   logic [LAG_W-1:0]   sum_lag;
   logic               sum_last;
 
-  // Write at A passes, read at B passes
+  // Write at A passes, read at B passes. The store's clock runs only for an access, so rdata holds
+  // between reads instead of going unknown. It is taken only in the cycle after a read.
   ncs_sram_256x64 u_store (
-    .clk   (clk),
+    .clk   (store_clk),
     .ce    (group_valid),
     .we    (group_valid && !group_occ_b),
     .addr  (group_index),
@@ -74,6 +78,9 @@ module ncs_pairing
       cand_valid <= sum_valid;
     end
   end
+
+  // Activity for the clock gate
+  assign busy = read_valid || word_valid || sum_valid || cand_valid;
 
   always_ff @(posedge clk) begin
     read_group <= group_index;

@@ -30,7 +30,8 @@ module ncs_score_collect
   output logic                           crs_valid,
   output logic [SCORE_W-1:0]             crs_score,
 
-  output logic [23:0]                    sweep_cycles
+  output logic [23:0]                    sweep_cycles,
+  output logic                           busy
 );
 
   localparam int SCORES = SLICES * LANES;
@@ -84,6 +85,9 @@ module ncs_score_collect
   logic                   timer_running;
   logic [23:0]            timer;
   logic [23:0]            measured;
+
+  // Activity for the clock gate
+  assign busy = active || emit_active || group_valid || crs_valid || timer_running || (|valid_q);
 
   // Register the slice outputs
   always_ff @(posedge clk) begin

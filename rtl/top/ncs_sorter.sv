@@ -19,7 +19,8 @@ module ncs_sorter
   output logic [7:0][SCORE_W:0] entry_sum,
   output logic [7:0]            entry_timing,
   output logic [7:0][LAG_W-1:0] entry_lag,
-  output logic                  done
+  output logic                  done,
+  output logic                  busy
 );
 
   logic [7:0]       entry_valid;
@@ -97,6 +98,9 @@ module ncs_sorter
     cmp_lag <= cand_lag;
     cmp_last <= cand_last;
   end
+
+  // Activity for the clock gate
+  assign busy = cmp_valid || done;
 
   // Insert after every entry with an equal or higher sum
   assign update = cmp_valid && cmp_accept;

@@ -168,6 +168,15 @@ module ncs_top
   logic [7:0]                     entry_timing;
   logic [7:0][LAG_W-1:0]          entry_lag;
 
+  // Gated clocks
+  logic                           collect_busy;
+  logic                           pairing_busy;
+  logic                           sorter_busy;
+  logic                           store_enable;
+  logic                           sweep_enable;
+  logic                           store_clk;
+  logic                           sweep_clk;
+
   ncs_top_reset u_reset (
     .clk                (clk),
     .cfg_clk            (cfg_clk),
@@ -454,9 +463,33 @@ module ncs_top
     .refs_valid   (refs_valid)
   );
 
+  // Clock gates. Each is held open while top_rst_n is asserted, because the resets behind it are
+  // synchronous and would otherwise not act on an idle block.
+
+  // Score store gate
+  assign store_enable = group_valid || !top_rst_n;
+
+  ncs_clock_gate u_gate_store (
+    .clk         (clk),
+    .enable      (store_enable),
+    .test_enable (test_mode),
+    .gclk        (store_clk)
+  );
+
+  // Sweep and confirmation gate
+  assign sweep_enable = arm_sweep || arm_crs || sorter_clear || collect_busy || pairing_busy ||
+                        sorter_busy || !top_rst_n;
+
+  ncs_clock_gate u_gate_sweep (
+    .clk         (clk),
+    .enable      (sweep_enable),
+    .test_enable (test_mode),
+    .gclk        (sweep_clk)
+  );
+
   // Scores, pairing and ranking
   ncs_score_collect u_score_collect (
-    .clk          (clk),
+    .clk          (sweep_clk),
     .rst_n        (top_rst_n),
     .score_valid  (score_valid),
     .score_lane   (score_lane),
@@ -475,11 +508,13 @@ module ncs_top
     .group_last   (group_last),
     .crs_valid    (crs_valid),
     .crs_score    (crs_score),
-    .sweep_cycles (sweep_cycles)
+    .sweep_cycles (sweep_cycles),
+    .busy         (collect_busy)
   );
 
   ncs_pairing u_pairing (
-    .clk          (clk),
+    .clk          (sweep_clk),
+    .store_clk    (store_clk),
     .rst_n        (top_rst_n),
     .group_valid  (group_valid),
     .group_occ_b  (group_occ_b),
@@ -493,11 +528,12 @@ module ncs_top
     .cand_sum     (cand_sum),
     .cand_timing  (cand_timing),
     .cand_lag     (cand_lag),
-    .cand_last    (cand_last)
+    .cand_last    (cand_last),
+    .busy         (pairing_busy)
   );
 
   ncs_sorter u_sorter (
-    .clk          (clk),
+    .clk          (sweep_clk),
     .rst_n        (top_rst_n),
     .clear        (sorter_clear),
     .cand_valid   (cand_valid),
@@ -510,7 +546,8 @@ module ncs_top
     .entry_sum    (entry_sum),
     .entry_timing (entry_timing),
     .entry_lag    (entry_lag),
-    .done         (sorter_done)
+    .done         (sorter_done),
+    .busy         (sorter_busy)
   );
 
   // Results
