@@ -106,10 +106,21 @@ images: slice-image feed-image top-image
 # routing follows the net order, so the routed top did not repeat.
 CTS_CORES_top := 1
 
+# Rebuild the top's clock tree database from its DEF
+# On one thread the repair's new nets and cells still take table slots in an
+# order that follows the process's memory, which changes with the length of
+# the checkout's path, and the routers take the nets in table order. The
+# stage writes the same DEF in every checkout, and a database read back from
+# it holds every cell and net in name order.
+CTS_ORDER_top := 1
+cts_order = env NCS_DATABASE=$(call results,$(1))/4_1_cts.odb NCS_DEF=$(call results,$(1))/4_1_cts.def \
+  $(openroad) -log $(call logs,$(1))/4_1_cts_order.log $(CURDIR)/flow/lib/order_db.tcl && $(call orfs,$(1)) do-4_cts
+
 define route_rule
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-routed-image
 $(1)-cts:
 	$$(call orfs,$(1)) NUM_CORES=$$(or $$(CTS_CORES_$(1)),$$(NUM_CORES)) DONT_USE_CELLS='$$(DONT_USE)' do-cts
+	$$(if $$(CTS_ORDER_$(1)),$$(call cts_order,$(1)))
 
 $(1)-grt:
 	$$(call orfs,$(1)) DONT_USE_CELLS='$$(DONT_USE)' do-grt
