@@ -50,11 +50,6 @@ sdc = ["constraints/ncs_slice_shift.sdc"]
 name = "fakeram_256x64"
 model = ["build/eco/src/rtl/model/fakeram_256x64.v"]
 
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the slice has no clock gate and no logic that test mode changes, so nothing reads the port. It stays in the port list so that every level has the same test ports, driven from the top's test_mode."
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

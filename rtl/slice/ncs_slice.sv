@@ -47,6 +47,10 @@ module ncs_slice
   logic [4:1]                      first_stage;
   logic [5:1]                      last_stage;
   logic [LANES-1:0][3:0][ACC_W-1:0] lane_acc;
+  logic                            scores_pending;
+  logic                            lanes_enable;
+  logic                            lanes_clk;
+  logic                            reset_q;
 
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
@@ -80,6 +84,7 @@ module ncs_slice
   ncs_slice_refstore u_refstore (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .smp_valid_q (smp_valid_q),
     .smp_first_q (smp_first_q),
     .smp_last_q  (smp_last_q),
@@ -93,8 +98,39 @@ module ncs_slice
     .late_load   (late_load)
   );
 
-  // Carry first and last from the input stage to the accumulators
+  // Track scores still on their way out
+  // The lane gate must stay open until score_valid has fallen, not only until
+  // the last beat is accumulated, or the score's valid and state registers
+  // stop short of idle.
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scores_pending <= 1'b0;
+    end else begin
+      scores_pending <= (smp_valid_q & smp_last_q) | (scores_pending & ~score_valid);
+    end
+  end
+
+  // Register the reset for the lane gate
+  // rst_n arrives late in the cycle, and the gate takes the clock well ahead
+  // of its registers. The gate opens from the second cycle of a reset, which
+  // a reset of minimum length leaves ample.
+  always_ff @(posedge clk) begin
+    reset_q <= ~rst_n;
+  end
+
+  // Gate the lanes, squarer and score
+  // smp_valid_q rises a cycle before first_stage takes the first beat.
+  assign lanes_enable = smp_valid_q | scores_pending | score_valid | reset_q;
+
+  ncs_clock_gate u_gate_lanes (
+    .clk         (clk),
+    .enable      (lanes_enable),
+    .test_enable (test_mode),
+    .gclk        (lanes_clk)
+  );
+
+  // Carry first and last from the input stage to the accumulators
+  always_ff @(posedge lanes_clk) begin
     if (!rst_n) begin
       first_stage <= '0;
       last_stage  <= '0;
@@ -110,7 +146,7 @@ module ncs_slice
   for (genvar j = 0; j < LANES; j++) begin : g_lane
     if (j < 4) begin : g_direct
       ncs_lane u_lane (
-        .clk           (clk),
+        .clk           (lanes_clk),
         .sample_x      (dist_x),
         .sample_x3     (dist_x3),
         .ref_word      (lane_word[j]),
@@ -120,7 +156,7 @@ module ncs_slice
       );
     end else begin : g_late
       ncs_lane u_lane (
-        .clk           (clk),
+        .clk           (lanes_clk),
         .sample_x      (late_x),
         .sample_x3     (late_x3),
         .ref_word      (late_word),
@@ -133,7 +169,7 @@ module ncs_slice
 
   // Squarer and score output
   ncs_slice_score u_score (
-    .clk         (clk),
+    .clk         (lanes_clk),
     .rst_n       (rst_n),
     .acc         (lane_acc),
     .lanes_done  (last_stage[4]),

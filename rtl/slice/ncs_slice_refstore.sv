@@ -4,6 +4,7 @@ module ncs_slice_refstore
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   // Input stage
   input  logic             smp_valid_q,
@@ -37,6 +38,7 @@ module ncs_slice_refstore
   logic [3:0] late_read_q;
   logic [3:0] write_q;
   logic [63:0] write_data_q;
+  logic        reset_q;
 
   // Track the beat at the input stage
   assign pass_start = smp_valid_q & smp_first_q;
@@ -84,10 +86,18 @@ module ncs_slice_refstore
     write_data_q <= ref_data_q;
   end
 
+  // Register the reset for the macro gates
+  // rst_n arrives late in the cycle, and the gates take the clock well ahead
+  // of the registers, so the port cannot reach their enables in time.
+  always_ff @(posedge clk) begin
+    reset_q <= ~rst_n;
+  end
+
   // Macros
   for (genvar m = 0; m < 4; m++) begin : g_macro
     logic [7:0] addr_q;
     logic       ce;
+    logic       sram_clk;
 
     always_ff @(posedge clk) begin
       if (!pass_busy) begin
@@ -101,8 +111,18 @@ module ncs_slice_refstore
 
     assign ce = write_q[m] | lane_read | late_read_q[m];
 
+    // Pass only the edges that sample ce
+    // A closed macro keeps rd_out where the model would drive X. Nothing reads
+    // rd_out outside the cycle after its access (lane_load, late_select_q).
+    ncs_clock_gate u_gate_sram (
+      .clk         (clk),
+      .enable      (ce | reset_q),
+      .test_enable (test_mode),
+      .gclk        (sram_clk)
+    );
+
     ncs_sram_256x64 u_sram (
-      .clk   (clk),
+      .clk   (sram_clk),
       .ce    (ce),
       .we    (write_q[m]),
       .addr  (addr_q),
