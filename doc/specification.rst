@@ -480,6 +480,107 @@ must not reach any control decision. The SRAM timing rests on the kit's single
 typical view, so every SRAM figure in the timing reports is an estimate.
 
 
+Clock gating
+------------
+
+The correlator, the reference generator and the memories are idle for most
+of a detection, so their clocks are gated. In the workload run the slices
+correlate in about 11% of the cycles, the generator runs in about 31% and
+each SRAM is accessed in about 3%. The top must draw at most 135 mW over the
+whole workload run at the typical corner. Without gates it draws 209.1 mW, of
+which 75 mW is the fixed 3 mW per SRAM that no gate moves and 67.3 mW the
+SRAMs' clock pins, which the kit's model charges on every edge whatever
+``ce_in`` is. Every gate is an ``ncs_clock_gate``
+instance (the kit's latch-based integrated clock gate), named ``u_gate_*``,
+with its test enable on ``test_mode``. Synthesis adds no gates of its own.
+
+The gate's latch is transparent while the clock is low, so an enable that
+is set at edge N lets edge N+1 through. Every enable is therefore formed one
+cycle before the first edge that its registers need, from registers through
+at most two gates. A gate stays open until every valid, done and state
+register behind it is back at its idle value, not only until its last data
+word has left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 30 38
+
+   * - Level
+     - Gate
+     - Clocks
+     - Enable
+   * - Slice
+     - ``u_refstore.g_macro[m].u_gate_sram``, four
+     - one reference macro
+     - that macro's ``ce`` (reference write, lane read, first-word read,
+       lane 4 read)
+   * - Slice
+     - ``u_gate_lanes``
+     - the lanes, the first and last stage registers, the squarer and the
+       score output
+     - input register valid, or a score still pending from the last beat
+       until the first ``score_valid``, or ``score_valid``
+   * - Feed
+     - ``u_banks.g_bank[b].u_gate_bank``, eight
+     - one sample bank
+     - that bank's write or read strobe
+   * - Feed
+     - ``u_refgen.u_gate_generator``
+     - the m-sequence and Gold generators, the IFFT, the quantizer and the
+       packer
+     - a generation request, or the state not ``IDLE``, or ``done``
+   * - Feed
+     - ``u_gate_reader``
+     - the bank reader with its realignment, and the ``smp_*`` pin registers
+       of both bus copies
+     - a read request, or the reader not idle or holding a beat in its
+       pipeline, or either copy's ``smp_valid``
+   * - Top
+     - ``u_gate_store``
+     - the score store
+     - the store's access strobe
+   * - Top
+     - ``u_gate_sweep``
+     - score collection, pairing, the sorter and the CRS confirmation
+     - a sweep, clear or confirmation being armed, or any valid, busy or
+       done register of the four units
+
+Every enable also holds its gate open while the domain's core reset is
+asserted, since the resets are synchronous and a closed gate would hold
+its registers out of reset. At the feed and the top the reset term comes
+from the registered core reset. The slice registers its ``rst_n`` for the
+gates (``reset_q``), because the port arrives late in the cycle and the
+gates take their clock well ahead of the registers, so its gates open from
+the second cycle of a reset. A reset of minimum length clears every
+register that it cleared without gates. ``test_mode`` opens every gate, so
+scan shift and capture see every register clocked.
+
+These stay on the free-running clock, because they see ports or other
+clock domains in every cycle: the sequencer, the command intake, the result
+port, the ring node, the register file, the crossings, the reset
+synchronisers, the slice's input and reference write registers, and the
+feed's ``ref_*`` pin registers. The ``ref_*`` registers carry both the
+generator's writes and, during reads, each pass's base address on
+``ref_addr``, so neither the generator's gate nor the reader's may hold
+them. ``fe_clk`` and ``cfg_clk`` are not gated.
+
+State that outlives an idle period (the references-valid flag,
+``SWEEP_CYCLES``, the configuration copies, the capture positions and the
+sorter's entries until they are reported) is held in registers that either
+run free or whose gate opens for every update. No cycle count changes: 1,344
+cycles per lag, the five-cycle sample path in all four slices and the
+one-cycle accumulator. A gated SRAM keeps its ``rd_out`` where the model
+would drive X, which is harmless because read data is used only in the cycle
+after its access.
+
+Each macro's gate is placed beside the macro's clock pin and each datapath
+gate near the centre of its registers. The clock tree is built through the
+gates. An SRAM clock pin keeps its early schedule of about 40 ps through its
+gate, because the clock tree step taps the gate's clock pin about 90 ps ahead
+of the registers' mean at SS (40 ps plus the gate and its buffer). The
+gating checks are timed at SS and FF in both modes.
+
+
 Main sizes and margins
 ----------------------
 
@@ -670,7 +771,7 @@ The core clock enters on the south edge. The top's tree delivers it to the
 five partition clock pins with equal latency, and each partition builds its
 own tree to one target insertion delay shared by the feed and the slice, so
 the register-to-register paths between partitions see little skew. SRAM clock
-pins join the register tree. The kit's SRAM view has one corner, so its 50 ps
+pins join the register tree through their clock gates (see `Clock gating`_). The kit's SRAM view has one corner, so its 50 ps
 hold also applies at FF, where a flip-flop's clock to output is about 30 ps.
 Each SRAM clock pin is therefore scheduled about 40 ps early, which the read
 path gains and the input setup can spare, to avoid padding about 1,850 SRAM
