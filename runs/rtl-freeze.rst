@@ -44,3 +44,17 @@ The runs after the freeze that can still call for an RTL change are the
 top's gate-level simulation and equivalence, and flat timing across the
 levels. None of the misses open today (``signoff/pending``) has an RTL
 cause.
+
+Changes after the freeze
+------------------------
+
+Release 1.2 changes the frozen RTL for power. ``runs/power-1.rst`` is the
+reason: release 1.1 draws 209.1 mW at the workload against a goal of at most
+135 mW, and no clock in it is gated, while each SRAM is accessed in about 3%
+of the workload's cycles and the slices correlate in about 11%. The change
+adds clock gates at all three levels (see "Clock gating" in
+``doc/specification.rst``) and one register per slice gate group for the
+reset term. It moves no port, no cycle count and no function: every output
+of ``ncs_top`` must match, cycle for cycle, the same RTL with every gate held
+open (``make lockstep``). The late ECO's patches in ``eco/`` still apply to
+the gated RTL.
