@@ -37,6 +37,7 @@ help:
 	@echo "After placement: LEVEL-cts LEVEL-grt LEVEL-route LEVEL-final LEVEL-routed-image, each from the stage before."
 	@echo "Hand-off views of a routed level: slice-views feed-views (for the top) and top-views."
 	@echo "CI: ci-place ci-early ci-floorplan (check-floorplan check-floorplan-selftest). Early sign-off: LEVEL-early."
+	@echo "Clock gates against the same RTL with every gate open: lockstep [LOCKSTEP_JOBS=2]."
 	@echo "Sign-off: signoff. Hold margins against a signed-off build: hold-margin HOLD_BUILD=<build>."
 	@echo "Top clock latency, estimate against extraction: clock-latency LATENCY_BUILD=<build>."
 	@echo "Late ECO: eco-source slice-eco-synth slice-eco (slice-eco-gds slice-eco-views), slice-eco-image, eco-bench-check, top-eco. Hand-off: handoff."
@@ -219,7 +220,7 @@ eco_verilate = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-l
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(NUM_CORES) \
   --top-module ncs_tb -o bench --Mdir $(ECO_BENCH)/$(1) \
   $(2)/pkg/ncs_pkg.sv $(2)/common/*.sv $(2)/slice/*.sv $(2)/feed/*.sv $(2)/top/*.sv \
-  $(CURDIR)/rtl/model/fakeram_256x64.v $(ECO_SOURCE)/tb/ncs_tb.sv > $(ECO_BENCH)/$(1).build.log 2>&1 \
+  $(CURDIR)/rtl/model/fakeram_256x64.v $(CURDIR)/tests/models/icg_cell.v $(ECO_SOURCE)/tb/ncs_tb.sv > $(ECO_BENCH)/$(1).build.log 2>&1 \
   || { tail -n 20 $(ECO_BENCH)/$(1).build.log; exit 1; }
 bench_verdict = grep -v '^- ' $(ECO_BENCH)/$(1).log | tail -n 1
 
@@ -385,6 +386,12 @@ $(foreach level,slice feed top,$(eval $(call early_rule,$(level))))
 .PHONY: test
 test:
 	bash scripts/ci.sh
+
+# Gated design against the same RTL with every gate open, with its self-tests
+LOCKSTEP_JOBS ?= 2
+.PHONY: lockstep
+lockstep:
+	LOCKSTEP_JOBS=$(LOCKSTEP_JOBS) bash scripts/lockstep.sh
 
 # Every level from a clean build to GDS, the late ECO and the reassembled top,
 # then sign-off on every configuration and the project's own scripts

@@ -64,7 +64,8 @@
       "+test=reset_core +cases=build/eco/src/tests/cases",
       "+test=reset_fe +cases=build/eco/src/tests/cases",
       "+test=reset_cfg +cases=build/eco/src/tests/cases",
-      "+test=reset_all +cases=build/eco/src/tests/cases +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
+      "+test=reset_all +cases=build/eco/src/tests/cases +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_all +cases=build/eco/src/tests/cases/gates +seed=4 +verilator+rand+reset+2 +verilator+seed+4"
     ]
   },
   "spec": "build/eco/src/doc/specification.rst",

@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index afb0e27..f7d72b9 100644
+index dd74d1f..67ae081 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -5,6 +5,7 @@ import math
@@ -40,7 +40,7 @@ index afb0e27..f7d72b9 100644
  
  
  def case_b_first():
-@@ -300,17 +319,40 @@ def all_cases():
+@@ -329,17 +348,40 @@ def all_cases():
          case_lag_single(),
          case_lag_full(),
          case_full_scale(),
@@ -82,7 +82,7 @@ index afb0e27..f7d72b9 100644
          if check[0] == "cell":
              _, tag, pci, lag, timing, confirmed, rank = check
              cell = cells.get(pci)
-@@ -318,9 +360,25 @@ def verify(case, outcomes):
+@@ -347,9 +389,25 @@ def verify(case, outcomes):
              assert (cell.lag, cell.timing, cell.confirmed) == (lag, timing, confirmed), \
                  f"{case.name}: tag {tag} PCI {pci} gives lag {cell.lag} timing {cell.timing} confirmed {cell.confirmed}"
              assert rank is None or cell.rank == rank, f"{case.name}: tag {tag} PCI {pci} at rank {cell.rank}"
@@ -111,7 +111,7 @@ index afb0e27..f7d72b9 100644
          else:
              _, tag, pci = check
              cell = cells.get(pci)
-@@ -359,7 +417,7 @@ def describe_command(command):
+@@ -388,7 +446,7 @@ def describe_command(command):
  def write_case(case, directory):
      frame = received_frame(case.cells, case.noise_db, case.rms, case.seed, case.clip_gain)
      outcomes = [model.run_command(request.command, frame) for request in case.requests]
@@ -120,7 +120,7 @@ index afb0e27..f7d72b9 100644
  
      beats = stream_length(case)
      os.makedirs(directory, exist_ok=True)
-@@ -409,7 +467,7 @@ def write_case(case, directory):
+@@ -438,7 +496,7 @@ def write_case(case, directory):
              lines.append(f"  tag {command.tag}: flagged")
              continue
          lines.append(f"  tag {command.tag}: peak E {outcome.sweep.peak_energy} "
@@ -129,7 +129,7 @@ index afb0e27..f7d72b9 100644
                       f"{outcome.sweep.peak_energy / 2 ** 33:.3f} of 2^33)")
          for cell in outcome.cells:
              lines.append(f"    rank {cell.rank}: PCI {cell.pci} lag {cell.lag} timing {cell.timing} "
-@@ -495,13 +553,21 @@ is captured in the second frame.
+@@ -524,13 +582,21 @@ is captured in the second frame.
  Score range
  -----------
  
@@ -158,7 +158,7 @@ index afb0e27..f7d72b9 100644
  """
  
  
-@@ -515,7 +581,7 @@ def main():
+@@ -596,7 +662,7 @@ def main():
          beats, commands, results, outcomes = write_case(case, os.path.join(CASES_DIR, case.name))
          peak = max((outcome.sweep.peak_energy for outcome in outcomes if outcome.sweep), default=0)
          print(f"case {case.name}: {beats} sample beats, {commands} commands, {results} result beats, "
@@ -218,21 +218,21 @@ index 213ab47..8155e2f 100644
  class SorterTest(unittest.TestCase):
      def groups(self, sorter):
 diff --git a/tb/README.rst b/tb/README.rst
-index becedbf..3b88baa 100644
+index 4d164cd..72b5a59 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -54,8 +54,8 @@ design starts at a random value.
  Runs
  ----
  
--The ten runs below take about 33 s of processor time together, of which
--``lag_full`` alone takes 8 s for its 450-lag sweep.
-+The eleven runs below take about 25 s of processor time together, of which
-+``lag_full`` alone takes 6 s for its 450-lag sweep.
+-The eleven runs below take about 27 s of processor time together on the
+-gated RTL, of which ``lag_full`` alone takes 9 s for its 450-lag sweep.
++The twelve runs below take about 29 s of processor time together on the
++gated RTL, of which ``lag_full`` alone takes 8 s for its 450-lag sweep.
  
  .. list-table::
     :header-rows: 1
-@@ -83,6 +83,13 @@ The ten runs below take about 33 s of processor time together, of which
+@@ -83,6 +83,13 @@ gated RTL, of which ``lag_full`` alone takes 9 s for its 450-lag sweep.
     * - ``+test=lag_full``
       - ``lag_full``
       - The widest lag window of a mode (TDD extended CP, 0 to 449).
@@ -263,7 +263,7 @@ index 0172b9b..983944d 100644
          power_on_reset();
          res_ready_percent = 50;
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index 4d5b43e..2f19341 100644
+index 5f4a09c..2cdd7df 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
 @@ -106,7 +106,12 @@ Cases
@@ -280,7 +280,7 @@ index 4d5b43e..2f19341 100644
     * - ``b_first``
       - 41,216
       - 1
-@@ -131,13 +136,21 @@ is captured in the second frame.
+@@ -144,13 +149,21 @@ is captured in the second frame.
  Score range
  -----------
  

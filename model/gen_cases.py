@@ -288,6 +288,35 @@ def case_resets():
         checks=[expect(14, cell.pci, 522, 0, rank=0)])
 
 
+# Clock gate case, under the name that the bench's reset_all run loads
+def case_gates():
+    first = place(fdd_cell(3 * 52 + 2, gains=(0.8, 0.3 - 0.6j), seed=301), FIRST_WINDOW, 433, 0)
+    second_window = FIRST_WINDOW + model.WINDOW + 256
+    second = place(fdd_cell(3 * 119 + 2, gains=(-0.4 + 0.6j, 0.7), seed=302), second_window, 701, 1)
+    second_command = aim(second, 701, 1, 23, 700, 701, carrier=2)
+
+    # Present the second command as the first A window ends, and the out-of-range pair once both sets are held
+    requests = [
+        Request(aim(first, 433, 0, 22, 433, 433, carrier=1)),
+        Request(second_command, beat=FIRST_WINDOW + model.WINDOW),
+        Request(model.Command(**dict(second_command.__dict__, tag=24, lag_lo=701, lag_hi=700)), beat=second_window),
+        Request(model.Command(**dict(second_command.__dict__, tag=25, carrier=3, nid2=3)), beat=second_window),
+    ]
+    return Case(
+        "gates/full_scale",
+        "Clock gate case, under the name that the reset_all run loads. Two candidates with one PSS identity, a "
+        "one-lag window and then a two-lag window that starts off a word boundary, so the second sweep follows "
+        "the first candidate's last CRS pass at once with its references reused. The second command is "
+        "presented as the first A window ends, and two out-of-range commands wait while both capture sets are "
+        "held, so the first is taken in the cycle that the first candidate releases its set.",
+        [first, second], requests, seed=311,
+        checks=[expect(22, first.pci, 433, 0, rank=0), expect(23, second.pci, 701, 1, rank=0)])
+
+
+def gate_cases():
+    return [case_gates()]
+
+
 def all_cases():
     return [
         case_workload(),
@@ -505,10 +534,62 @@ weakness of the plain modulo score.
 """
 
 
+README_ECO_ENDPOINTS = """
+ECO endpoint cases
+------------------
+
+``eco_endpoints/`` holds the self-test of ``scripts/eco_endpoints.py`` (``make
+eco-endpoints-selftest``). Each case is a pair of small sign-off output folders, ``closed/`` and
+``eco/``, with the timing tables (``sta.tsv``) of both modes at SS and FF and the ECO'd slice's
+setup report at SS in func mode. It also holds a cone file in the form that
+``scripts/eco_cone.tcl`` writes, so the self-test needs no OpenROAD, and ``expect.txt`` with the
+exit status and a line that the run must print. Every file in the cases is written by
+``python3 tests/cases/eco_endpoints/generate.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Case
+     - Exit
+     - Contents
+   * - ``good``
+     - 0
+     - Outside the cone, endpoints lose up to exactly 2 ps. Inside it, ``score_data[0]`` loses
+       20 ps, and ``ring_over[0]`` exists in the ECO'd slice alone.
+   * - ``loss_3ps``
+     - 1
+     - One endpoint outside the cone loses 3 ps of func setup slack.
+   * - ``missing_mode``
+     - 1
+     - The ECO'd slice has no shift mode tables.
+   * - ``bad_slack_line``
+     - 1
+     - A hold line of the closed slice lacks its startpoint field.
+   * - ``unmatched_outside``
+     - 1
+     - An SRAM address pin outside the cone has a shift hold check in the closed slice only.
+   * - ``missing_report``
+     - 1
+     - The ECO'd slice has no setup report.
+"""
+
+
+README_GATES = """
+Clock gate case
+---------------
+
+``gates/`` is a second case root for the testbench's ``+cases`` argument. It holds the clock gate
+case under the name ``full_scale``, which the ``reset_all`` run loads, so that run can be given
+again over it. No score in the case comes near 2\\ :sup:`24`, so its expected results hold for the
+wrapping and for the saturating score alike.
+"""
+
+
 def main():
     names = sys.argv[1:]
     rows = []
-    for case in all_cases():
+    for case in all_cases() + gate_cases():
         if names and case.name not in names:
             continue
         print(f"case {case.name}: generating", flush=True)
@@ -524,7 +605,9 @@ def main():
             for name, beats, commands, results, covers in rows:
                 handle.write(f"   * - ``{name}``\n     - {beats:,}\n     - {commands}\n     - {results}\n"
                              f"     - {covers}\n")
+            handle.write(README_GATES)
             handle.write(README_TAIL)
+            handle.write(README_ECO_ENDPOINTS)
     print("done", flush=True)
 
 

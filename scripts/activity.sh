@@ -15,7 +15,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j "$cores" \
   --top-module ncs_tb -o bench --Mdir "$out/obj" \
   rtl/pkg/ncs_pkg.sv rtl/common/*.sv rtl/slice/*.sv rtl/feed/*.sv rtl/top/*.sv \
-  rtl/model/fakeram_256x64.v tb/ncs_tb.sv tests/activity/activity_probe.sv \
+  rtl/model/fakeram_256x64.v tests/models/icg_cell.v tb/ncs_tb.sv tests/activity/activity_probe.sv \
   > "$out/build.log" 2>&1 || { tail -n 20 "$out/build.log"; echo "activity: FAIL, the build failed"; exit 1; }
 
 # Run the workload as sign-off does

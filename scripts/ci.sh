@@ -79,6 +79,9 @@ background ncs_slice_eco-function bash -c "make --no-print-directory eco-source 
   source scripts/ci_verdict.sh && verdict build/ci/ncs_slice_eco-function.out run signoff/ncs_slice_eco.toml -j $share \
   --only lock,design,bench,coverage,mutants --out build/ci/ncs_slice_eco-function"
 
+# Compare the gated design with every gate held open, cycle by cycle
+step lockstep make --no-print-directory lockstep LOCKSTEP_JOBS=2
+
 # Place the slice through global placement and hold every level's constraints
 step early make ci-early NUM_CORES="$cores"
 

@@ -20,7 +20,7 @@ fi
 echo "four_state: compiling the RTL"
 iverilog -g2012 -o "$out/sim" -s four_state_tb \
   rtl/pkg/ncs_pkg.sv rtl/common/*.sv rtl/slice/*.sv rtl/feed/*.sv rtl/top/*.sv \
-  rtl/model/fakeram_256x64.v tests/four_state_tb.sv > "$out/compile.log" 2>&1
+  rtl/model/fakeram_256x64.v tests/models/icg_cell.v tests/four_state_tb.sv > "$out/compile.log" 2>&1
 status=$?
 grep -v "sorry: constant selects in always_\* processes" "$out/compile.log"
 if [ $status -ne 0 ] || grep -v "sorry: constant selects in always_\* processes" "$out/compile.log" | grep -Eiq "error|sorry"; then

@@ -92,9 +92,10 @@ What is open:
 
 The test command is `make test`. It runs the model's unit tests, the sign-off command's lock,
 design, bench, coverage and mutant checks at every level and on the ECO's patched copy (with the
-patched model's unit tests), the slice through global placement with the flow's constraint and
-supply checks, the early constraint checks at every level, the floorplan and scan target
-checks and the self-test of the ECO endpoint check. CI calls it through `.ci/run`. A clean clone of commit
+patched model's unit tests), the comparison of the gated design with the same RTL with every
+clock gate held open (`make lockstep`, described in `tb/README.rst`), the slice through global
+placement with the flow's constraint and supply checks, the early constraint checks at every
+level, the floorplan and scan target checks and the self-test of the ECO endpoint check. CI calls it through `.ci/run`. A clean clone of commit
 `c3b8f69` (the release's flow with the ECO picture's generator), run through `.ci/run` with an empty HOME,
 `CI_CORES=2` and the lowest priority beside the release build `make-signoff-5` on the same machine,
 passed all 10 steps in 49 minutes; the time on an idle machine was not measured.
