@@ -263,3 +263,107 @@ same form.
        three databases with one DEF, and the top does not repeat from one
        clone to another.
      - ``runs/top-repeat-1.rst``
+
+Clock gating review
+-------------------
+
+The clock gating plan of release 1.2 was reviewed before its RTL was
+written, against the requirements, the plan, the frozen RTL and the kit's
+views, in ordinary operation, at limits, on errors and mode changes, and
+against the budgets. Four faults were found and the plan was fixed.
+
+.. list-table:: Clock gating review
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The pin registers of both broadcast buses sit in ``ncs_feed_out``,
+       and the plan first put them behind the bank reader's gate. The
+       sequencer never overlaps a generation with a read, so during a
+       generation ``ref_*_we`` would stay 0, no reference would reach a
+       slice and every result would mismatch. The generator's gate would
+       break the pass base, which ``ref_addr`` carries during reads.
+     - high
+     - The ``ref_*`` pin registers run free, and only the ``smp_*`` pin
+       registers are behind the reader's gate.
+     - every run of the bench at every level that generates references and
+       then sweeps, and gate-level simulation of the final netlists
+   * - G2
+     - A gate that closes when its last data word leaves freezes the state
+       behind it. The packer raises ``done`` a cycle after its last write and
+       the generator returns from ``DRAIN`` to ``IDLE`` a cycle later, so it
+       would stay in ``DRAIN`` with ``gen_done`` high, and the first
+       candidate would wait for ``gen_ready`` for ever. In the slice,
+       ``score_valid`` would never fall, and the top would take a stale
+       score as the next pass's.
+     - high
+     - A gate stays open until every valid, done and state register behind
+       it is idle (generator: request, state not ``IDLE`` or ``done``;
+       slice: pass in flight, a score pending, or ``score_valid``; top: any
+       valid, busy or done register of the sweep units).
+     - bench gate run (back-to-back candidates, one-lag sweep followed by
+       CRS confirmation); ``make lockstep``, whose self-test with a gate
+       that closes a cycle early fails
+   * - G3
+     - The clock tree step schedules each SRAM clock pin about 40 ps early
+       through a buffer on the tree net nearest that arrival. Behind a gate
+       balanced as an ordinary sink, the only such net is the gate's output,
+       so the SRAM pin would arrive about 50 ps late at SS and 25 ps late at
+       FF, and its 1,850 input pins would miss hold by 50 to 55 ps.
+     - medium
+     - The clock tree step holds back the gate's clock pin instead and taps
+       it about 90 ps ahead of the registers' mean at SS, and the gating
+       check is timed against that tap.
+     - the clock tree step's report of SRAM clock pin arrival against the
+       registers' mean, and the hold buffers on SRAM pins, at every level
+   * - G4
+     - Gate tests in a bench of their own count for mutants only while
+       working, not at a release. A mutant in a gate enable (a reset term
+       dropped, which shows only after a reset while the gate is closed)
+       would then be judged at release by a bench that compares only
+       result beats.
+     - low
+     - The locked bench stays as it is, and the gate cases run in it as a
+       new run over a new case (``+test=reset_all +cases=tests/cases/gates``
+       with its own seed), within 12 runs and 40 s.
+     - the release's mutant report. The slice gate's reset term dropped by
+       hand fails ``reset_all``. The top sweep gate's reset term dropped by
+       hand passes every bench run, because ``SWEEP_CYCLES`` is read only
+       after a fresh sweep, and fails ``make lockstep``.
+
+The review also worked these cases through the gated design. Where each
+runs is given in ``tb/README.rst``.
+
+.. list-table:: Clock gating cases
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Covered by
+   * - A command arriving as a gate closes
+     - bench gate run: a command presented as the first A window's last
+       bank writes end, and an out-of-range command taken a cycle after a
+       candidate's last result beat
+   * - A reference write to a gated macro
+     - every bench run with a good command
+   * - Each reset alone with every gate closed
+     - bench runs ``reset_core``, ``reset_fe``, ``reset_cfg``; ``make
+       lockstep``
+   * - All resets together with every gate closed
+     - bench runs ``reset_all`` and the gate run; ``make lockstep``
+   * - Scan shift and capture
+     - ``scripts/signoff/scan_shift.sh`` shifts every chain of the final
+       netlists with ``test_mode`` at 1, and sign-off times ``shift`` mode.
+       No simulation runs a capture cycle.
+   * - A ring read of ``SWEEP_CYCLES`` while the correlator is gated
+     - bench gate run, after its last good command
+   * - Back-to-back candidates
+     - bench runs ``workload`` and the gate run
+   * - A CRS confirmation straight after a sweep
+     - every bench run with a good command; the gate run's one-lag sweep is
+       the tightest
