@@ -132,6 +132,13 @@ too, and on the same inputs the next run could pass. Its cause was not
 found, and it is not fixed here. The stage fails visibly when it happens, but a clean build of the
 top can stop there.
 
+The cause was found later (``top-cts-crash-1``). ``scan_reorder`` destroyed
+52 dead scan buffers in the database while the resizer still listed their
+outputs as drivers, and ``repair_design`` read their freed pins. They are
+now removed through the resizer. That renames 73 repair buffers and 84
+nets of the stage, so the ordered database is ``83b50cb449`` in both
+clones, in place of ``51dfd98df8``.
+
 Not checked
 -----------
 

@@ -658,24 +658,42 @@ proc scan_reorder {{span_um 30.0}} {
   }
 
   # Remove buffers that the old links leave without a load
+  # Remove them through the resizer, not odb. The resizer keeps the list of
+  # drivers that the tree's own repair made, and only its own edits renew it,
+  # so a buffer destroyed in the database stays on that list, and the next
+  # repair_design can crash with signal 11 on its freed pin.
+  # The resizer stops (EST-0104) on nets that the new links left without
+  # parasitics, so the wires are estimated first.
+  estimate_parasitics -placement
   set removed 0
-  set changed 1
-  while {$changed} {
-    set changed 0
+  while {1} {
+    set dead {}
     set kept {}
     foreach inst [lsort -unique $passed] {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
         lappend kept $inst
-        continue
+      } else {
+        lappend dead [$inst getName]
       }
-      odb::dbInst_destroy $inst
-      if {$output ne "NULL"} {
-        odb::dbNet_destroy $output
-      }
-      incr removed
-      set changed 1
     }
+    if {![llength $dead]} {
+      break
+    }
+
+    # Match every name first
+    # Given no cell, remove_buffers strips every buffer, the clock tree too.
+    set cells [get_cells $dead]
+    if {[llength $cells] != [llength $dead]} {
+      utl::error FLW 808 "Scan: [llength $dead] buffers to remove, but [llength $cells] cells found."
+    }
+    remove_buffers {*}$dead
+    foreach name $dead {
+      if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        utl::error FLW 809 "Scan: buffer $name was not removed."
+      }
+    }
+    incr removed [llength $dead]
     set passed $kept
   }
   utl::info FLW 807 "Scan: $removed buffers removed from the old links."
