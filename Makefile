@@ -35,6 +35,7 @@ all: top-place
 help:
 	@echo "Levels: slice feed top. Targets per level: LEVEL-synth LEVEL-floorplan LEVEL-place LEVEL-report LEVEL-image."
 	@echo "After placement: LEVEL-cts LEVEL-grt LEVEL-route LEVEL-final LEVEL-routed-image, each from the stage before."
+	@echo "Clock gating checks and insertion delays of a level: LEVEL-gating [GATING_STAGE=4_1_cts GATING_SPEF=<parasitics dir>]."
 	@echo "Hand-off views of a routed level: slice-views feed-views (for the top) and top-views."
 	@echo "CI: ci-place ci-early ci-floorplan (check-floorplan check-floorplan-selftest). Early sign-off: LEVEL-early."
 	@echo "Clock gates against the same RTL with every gate open: lockstep [LOCKSTEP_JOBS=2]."
@@ -139,6 +140,25 @@ $(1)-routed-image:
 endef
 
 $(foreach level,slice feed top,$(eval $(call route_rule,$(level))))
+
+# Clock gating report of a level
+# Gating checks at SS and FF in both modes, the insertion delay behind each
+# gate against the free-running registers, and the SRAM clock pins against
+# the register mean. GATING_STAGE names the database (4_1_cts, 5_1_grt or
+# 6_final). GATING_SPEF names a folder with SS.spef and FF.spef, such as a
+# sign-off run's parasitics; without it the wires are estimated.
+GATING_STAGE ?= 4_1_cts
+GATING_SPEF ?=
+
+define gating_rule
+.PHONY: $(1)-gating
+$(1)-gating:
+	env NCS_DATABASE=$$(call results,$(1))/$$(GATING_STAGE).odb NCS_LEVEL=$(1) NCS_CONSTRAINTS=$$(CURDIR)/constraints \
+	  NCS_EXTRA_LIBS='$$(extra_libs_$(1))' NCS_SPEF_DIR='$$(GATING_SPEF)' NCS_OUT=$$(call reports,$(1))/gating_$$(GATING_STAGE) \
+	  $$(openroad) $$(CURDIR)/scripts/clock_gating.tcl
+endef
+
+$(foreach level,slice feed top,$(eval $(call gating_rule,$(level))))
 
 # Hand-off views of a routed partition, one session a corner
 # The Liberty views are timed on the extracted wires of the final database.

@@ -32,7 +32,7 @@ set core [at_mean_arrival clk]
 set front_end [at_mean_arrival fe_clk]
 
 # Requests from the top and their replies
-set requests [get_ports -filter "direction == input" {rst_n test_mode cap_* gen_* rd_*}]
+set requests [get_ports -filter "direction == input" {rst_n cap_* gen_* rd_*}]
 set_input_delay {*}$core -max 650 $requests
 set_input_delay {*}$core -min 15 $requests
 set replies [get_ports -filter "direction == output" {cap_* gen_* rd_*}]
@@ -65,6 +65,12 @@ set_output_delay {*}$front_end -min 0 [get_ports {scan_out[5]}]
 # hold repair.
 set_max_delay 600 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
+
+# Test mode is held low in functional use and reaches only the clock gates'
+# test enables, which see the clock about 110 ps ahead of the register mean.
+# Bound its fan-out instead of timing it against clk, as for scan enable.
+set_max_delay 600 -ignore_clock_latency -from [get_ports test_mode]
+set_false_path -hold -from [get_ports test_mode]
 
 # Front-end reset
 # fe_rst_n arrives raw and reaches only the first stages of its reset

@@ -29,7 +29,7 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-set inputs [get_ports {rst_n test_mode smp_* ref_*}]
+set inputs [get_ports {rst_n smp_* ref_*}]
 set_input_delay {*}$core -max 650 $inputs
 set_input_delay {*}$core -min 15 $inputs
 
@@ -48,3 +48,10 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # repair.
 set_max_delay 600 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
+
+# Test mode is held low in functional use and reaches only the clock gates'
+# test enables. The gates see the clock 100 to 180 ps ahead of the register
+# mean, so a clocked budget of 650 ps would leave the enable no time at all.
+# Bound its fan-out instead, as for scan enable.
+set_max_delay 600 -ignore_clock_latency -from [get_ports test_mode]
+set_false_path -hold -from [get_ports test_mode]

@@ -50,10 +50,6 @@ set_input_delay {*}$ring -min 0 [get_ports ring_in*]
 set_output_delay {*}$ring -max 4500 [get_ports ring_out*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 
-# Test mode
-set_input_delay {*}$core -max 400 [get_ports test_mode]
-set_input_delay {*}$core -min 0 [get_ports test_mode]
-
 # Scan chains
 # Chains 0 to 20 and 22 to 24 shift on clk, 21 in the feed on fe_clk and 25
 # on cfg_clk. Each port has 40% of its clock's period outside.
@@ -83,6 +79,13 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[25]}]
 # hold repair.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
+
+# Test mode is held low in functional use. It reaches the clock gates' test
+# enables, which see the clock up to 180 ps ahead of the register mean, the
+# partition pins, and the sequencer's references-valid flag. Bound its
+# fan-out tree instead of timing it against clk, as for scan enable.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports test_mode]
+set_false_path -hold -from [get_ports test_mode]
 
 # Resets
 # The three resets are asserted asynchronously and reach only the first

@@ -54,10 +54,11 @@ Clock insertion
 ---------------
 
 Each partition builds its own clock tree, and both kinds are built to one
-target insertion delay of 225 ps at the slow corner, counted from the
+target insertion delay of 265 ps at the slow corner, counted from the
 partition's ``clk`` pin to the mean clock arrival at its registers. The
-slice's tree alone is about 170 ps, so it is padded with buffers between the
-pin and its first stage. The feed's tree meets the target unpadded.
+target is the feed's tree, which runs through its clock gates and meets it
+unpadded (see `Clock gates`_). The slice's tree is about 245 ps, so it is
+padded with buffers between the pin and its first stage.
 
 At the top, a clock trunk of two BUFx12 stages carries ``clk`` from the
 south-edge port to the partitions (``flow/top/clock_trunk.tcl``): one buffer
@@ -124,11 +125,115 @@ with propagated clocks and reads the partitions only through these views:
 a view written with an ideal clock leaves the 225 ps out, and the top then
 takes the partitions' registers to switch at their pins.
 
-Inside each partition the SRAM clock pins are hung on the register tree
-about 40 ps ahead of the registers. The SRAM view asks 50 ps of hold at
-every corner, and a flop gives only about 30 ps of clock to output at FF,
-so the early clock takes the place of hold buffers on the SRAM inputs. The
-read path gains the 40 ps, and the SRAM input setup can spare them.
+Inside each partition the SRAM clock pins are clocked about 40 ps ahead of
+the registers. The SRAM view asks 50 ps of hold at every corner, and a flop
+gives only about 30 ps of clock to output at FF, so the early clock takes
+the place of hold buffers on the SRAM inputs. The read path gains the
+40 ps, and the SRAM input setup can spare them. Every SRAM sits behind its
+own clock gate, so the early schedule is set at the gate, as the next
+section describes.
+
+Clock gates
+-----------
+
+Every SRAM and the larger datapaths that are idle most of the time have
+their clock gated by an instance of ``ncs_clock_gate``
+(``ICGx1_ASAP7_75t_L``). The levels hold these gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gate
+     - Loads
+   * - Slice
+     - ``u_gate_lanes``
+     - 2,620 registers of the lanes, the squarer and the score output
+   * - Slice
+     - ``u_refstore/g_macro[m].u_gate_sram``
+     - one reference macro each
+   * - Feed
+     - ``u_refgen/u_gate_generator``
+     - 3,215 registers of the reference generator
+   * - Feed
+     - ``u_gate_reader``
+     - 817 registers of the bank reader and the sample bus pins
+   * - Feed
+     - ``u_banks/g_bank[b].u_gate_bank``
+     - one sample bank each
+   * - Top
+     - ``u_gate_sweep``
+     - 1,470 registers of the score collection, pairing and sorter
+   * - Top
+     - ``u_gate_store``
+     - the score store
+
+After global placement each gate is moved beside its loads
+(``flow/lib/clock_gates.tcl``). A macro's gate goes next to the macro's
+clock pin, on the pin edge, and a datapath gate to the centre of its
+registers, so the gated net is short and the long wire falls on the enable.
+
+The tree builder builds a tree below each datapath gate and puts the gates'
+clock pins on a tree of their own, which it balances against the register
+tree by its own estimate. The clock tree step then times the registers of every
+group at SS (the free-running ones, and those behind each gate), takes out
+the builder's delay buffers above the latest group and puts BUFx4 stages in
+front of the earliest one, until the groups' mean arrivals lie within 8 ps
+of each other. The step's log gives each group's mean (FLW-0856).
+
+An SRAM's gate takes the place of the SRAM pin in the early schedule. The
+clock tree step takes the gate's clock pin off the tree before the tree is
+built and hangs it back afterwards through a tap buffer placed beside a
+tree net. A BUFx12 between the gate and the macro drives the 25 fF clock
+pin, to which ICGx1 alone would give about 190 ps of slew. The tree net is
+chosen so that the SRAM pin arrives 40 ps ahead of the register mean (late
+arrival against the mean), so the gate itself is clocked 100 to 135 ps
+ahead of the mean at SS (FLW-0855).
+
+A gate's latch closes on the edge at its own clock pin, so its enable has
+the cycle less the gate's lead on the register mean, less the 30 ps of
+setup uncertainty and the gate's setup time of 35 to 70 ps at SS, which
+grows with the enable's slew. The leads below are those of the clock tree
+step at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Lead on the register mean (ps)
+     - Left for an enable launched at the mean (ps)
+   * - SRAM gates of the slice, the feed and the top
+     - 100 to 135
+     - about 800
+   * - ``u_gate_lanes`` (slice)
+     - 175
+     - about 750
+   * - ``u_gate_reader`` (feed)
+     - 160
+     - about 765
+   * - ``u_refgen/u_gate_generator`` (feed)
+     - 187
+     - about 740
+   * - ``u_gate_sweep`` (top)
+     - 199
+     - about 725
+
+A term taken straight from a partition input starts 650 ps after the mean,
+which leaves it 90 to 160 ps to cross the partition to the gate. The placed
+slice needs about 180 ps from its ``rst_n`` pin to the far macros' gates, so
+every enable term, the reset term too, must come from a register of the
+gate's own level. The test enables come from ``test_mode``, which is static
+in functional use and is bounded rather than timed (see `Static and
+asynchronous inputs`_).
+
+``make LEVEL-gating`` (``scripts/clock_gating.tcl``) times a level's gates
+at SS and FF in both modes, and gives the insertion delay of each gate's
+registers against the free-running ones and the SRAM clock pins against the
+register mean. ``GATING_STAGE`` names the database (``4_1_cts`` by default)
+and ``GATING_SPEF`` a folder with ``SS.spef`` and ``FF.spef``, such as a
+sign-off run's parasitics. In shift mode the script reads a copy of the
+sequential views without the condition on the gate's falling arc, because
+OpenSTA passes no rising edge through a gate whose test enable is held at 1.
 
 Partition constraints
 ---------------------
@@ -140,7 +245,7 @@ Partition constraints
      - Clock
      - Input delay max / min (ps)
      - Output delay max / min (ps)
-   * - Slice: ``rst_n``, ``test_mode``, ``smp_*``, ``ref_*``
+   * - Slice: ``rst_n``, ``smp_*``, ``ref_*``
      - ``clk``
      - 650 / 15
      -
@@ -148,7 +253,7 @@ Partition constraints
      - ``clk``
      -
      - 750 / -15
-   * - Feed: ``rst_n``, ``test_mode``, ``cap_*``, ``gen_*``, ``rd_*`` inputs
+   * - Feed: ``rst_n``, ``cap_*``, ``gen_*``, ``rd_*`` inputs
      - ``clk``
      - 650 / 15
      -
@@ -290,6 +395,14 @@ These inputs have no budget against a clock. Each is bounded instead by
    * - ``scan_en`` at the top
      - 1000
      - as above, from the top's port.
+   * - ``test_mode`` at a partition
+     - 600
+     - held low in functional use. It reaches the clock gates' test
+       enables, which are clocked up to 180 ps ahead of the register mean.
+   * - ``test_mode`` at the top
+     - 1000
+     - as above, from the top's port. It also clears the references-valid
+       flag.
    * - ``rst_n``, ``fe_rst_n``, ``cfg_rst_n`` at the top, ``fe_rst_n`` at
        the feed
      - 1000

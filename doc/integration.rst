@@ -48,7 +48,16 @@ together, and when each port goes quiet and recovers, is given in the
 `interface specification <interface.rst>`_.
 
 In ``shift`` mode all three clocks run at 10 ns (100 MHz) with ``scan_en`` and
-``test_mode`` at 1. In functional mode hold both at 0.
+``test_mode`` at 1. In functional mode hold both at 0. Both are static in
+either mode, so the block bounds their paths to 1 ns from the pin instead of
+timing them against ``clk``. Change them only while the core is idle or in
+reset.
+
+Inside the block the core clock of every SRAM and of the larger datapaths is
+gated while they are idle, by integrated clock gates that the RTL
+instantiates. ``test_mode`` at 1 opens every gate, and every gate is open
+while ``rst_n`` is asserted. The gates are part of the block's own trees,
+so they add nothing to what you time at the pins.
 
 The block's clock trees are built and balanced inside it, so you time it
 with propagated clocks. Each partition clocks its registers a fixed mean
@@ -184,7 +193,8 @@ budget at SS and FF with 30 ps setup and 10 ps hold uncertainty.
      - 4.5 ns
      - 4.5 ns
      - 5.5 ns less uncertainty
-   * - every other port, and every port in ``shift``
+   * - every other port but ``scan_en`` and ``test_mode``, and every port
+       in ``shift``
      - its clock
      - 40% of the period
      - 40% of the period

@@ -62,6 +62,11 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 
 # Clock-domain crossings
 [[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test mode is set for a whole test session and only drives the clock gates' test enables, which it opens. Its port is bounded by a maximum delay instead of a clocked budget."
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.write_gray_q", "u_fifo.write_binary_q[3]", "u_fifo.read_gray_q", "u_fifo.read_binary_q[3]"]
 reason = "Gray pointers of the sample FIFO, each through a two-flop ncs_sync into the other clock. Synthesis merges the top bit of each binary pointer with the equal top bit of its Gray pointer, so that register carries it."

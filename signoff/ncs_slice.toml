@@ -52,3 +52,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test mode is set for a whole test session and only drives the clock gates' test enables, which it opens. Its port is bounded by a maximum delay instead of a clocked budget."

@@ -80,3 +80,9 @@ max = 211
 figure = "eco_nets_rerouted"
 value = "nets_rerouted"
 max = 102
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test mode is set for a whole test session and only drives the clock gates' test enables, which it opens. Its port is bounded by a maximum delay instead of a clocked budget."

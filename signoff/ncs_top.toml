@@ -41,6 +41,11 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 
 # Clock-domain crossings
 [[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test mode is set for a whole test session. It opens every clock gate through its test enable and clears the references-valid flag. Its port is bounded by a maximum delay instead of a clocked budget."
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_cdc.copy_request", "u_ring_cdc.copy_ack", "u_ring_cdc.status_request", "u_ring_cdc.status_ack"]
 reason = "toggles of the ring crossing between cfg_clk and clk, each through a two-flop ncs_sync"

@@ -51,6 +51,11 @@ keep = ["ports", "netlist", "placement", "clock_tree", "pins", "pin_order", "out
 
 # Clock-domain crossings
 [[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test mode is set for a whole test session. It opens every clock gate through its test enable and clears the references-valid flag. Its port is bounded by a maximum delay instead of a clocked budget."
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_cdc.copy_request", "u_ring_cdc.copy_ack", "u_ring_cdc.status_request", "u_ring_cdc.status_ack"]
 reason = "toggles of the ring crossing between cfg_clk and clk, each through a two-flop ncs_sync"

@@ -32,7 +32,7 @@ export POST_GLOBAL_PLACE_TCL = $(NCS_FLOW)/feed/post_global_place.tcl
 # Clock tree
 # The feed and the slice clock their registers at the same mean delay after
 # the clk pin (slow corner), so that the top balances all five pins alike.
-export NCS_CLOCK_INSERTION_PS = 225
+export NCS_CLOCK_INSERTION_PS = 265
 
 # Hold margin
 # The margin covers the estimated wires (doc/budgets.rst).

@@ -10,11 +10,162 @@ read_sdc $::env(NCS_SDC)
 estimate_parasitics -placement
 report_wns
 
+# Balance the gated branches against the free-running registers
+# The tree builder puts the gates' clock pins on a tree of their own and
+# balances it against the register tree with delay buffers, on its own
+# estimate, which can be coarse. Each round here times the registers of
+# every group (the free ones, and those behind each gate) and either takes
+# out one buffer of the single-load chain above the latest group, or, where
+# it has none left, puts one BUFx4 in front of the earliest group, until
+# every group's mean arrival lies within 8 ps of the others.
+source $::env(NCS_FLOW)/lib/clock_gates.tcl
+set root [[$block findBTerm clk] getNet]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+# Group the registers by the gate in front of them
+proc register_groups {register_group_name} {
+  upvar $register_group_name register_group
+  set groups {}
+  lassign [::clock_arrival::measure clk] name pins means
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set gate [clock_gate_of $iterm]
+    set group [expr {$gate eq "" ? "free" : [$gate getName]}]
+    dict lappend groups $group [sta::get_full_name $pin]
+    dict set register_group [[$iterm getInst] getName] $group
+  }
+  return $groups
+}
+
+proc group_means {groups} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set arrival {}
+  dict for {pin corners} $pins {
+    dict set arrival [sta::get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+  }
+  set found {}
+  dict for {group names} $groups {
+    set sum 0.0
+    foreach name $names {
+      set sum [expr {$sum + [dict get $arrival $name]}]
+    }
+    dict set found $group [expr {$sum / [llength $names]}]
+  }
+  return $found
+}
+
+# Name the groups that each clock net reaches
+proc tree_groups {net register_group below_name} {
+  upvar $below_name below
+  set found {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[dict exists $register_group [$inst getName]]} {
+      lappend found [dict get $register_group [$inst getName]]
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {[[$inst getMaster] isBlock] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set reached [tree_groups [$output getNet] $register_group below]
+    dict set below [$load getName] $reached
+    lappend found {*}$reached
+  }
+  set found [lsort -unique $found]
+  dict set below [$net getName] $found
+  return $found
+}
+
+# Find the pins where a group's own part of the tree starts
+proc group_entries {net group below} {
+  set entries {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || ![dict exists $below [$load getName]]} {
+      continue
+    }
+    set reached [dict get $below [$load getName]]
+    if {$reached eq [list $group]} {
+      lappend entries $load
+    } elseif {$group in $reached} {
+      lappend entries {*}[group_entries [[[$load getInst] getFirstOutput] getNet] $group $below]
+    }
+  }
+  return $entries
+}
+
+set register_group {}
+set groups [register_groups register_group]
+set removed 0
+set added 0
+if {[dict size $groups] > 1} {
+  for {set round 0} {$round < 16} {incr round} {
+    estimate_parasitics -placement
+    set means [group_means $groups]
+    set order [lsort -real -stride 2 -index 1 $means]
+    lassign [lrange $order 0 1] earliest early_mean
+    lassign [lrange $order end-1 end] latest late_mean
+    if {$late_mean - $early_mean <= 8.0} {
+      break
+    }
+    set below {}
+    tree_groups $root $register_group below
+
+    # Take one buffer out of the latest group's own chain
+    set buffer ""
+    foreach pin [group_entries $root $latest $below] {
+      set inst [$pin getInst]
+      set output [[$inst getFirstOutput] getNet]
+      if {[string match BUF* [[$inst getMaster] getName]] && [llength [$output getITerms]] == 2} {
+        set buffer $inst
+        break
+      }
+    }
+    if {$buffer ne ""} {
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      foreach load [$output getITerms] {
+        if {[$load getInst] ne $buffer} {
+          $load disconnect
+          $load connect $input
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr removed
+      continue
+    }
+
+    # Delay the earliest group at its own entries
+    foreach pin [group_entries $root $earliest $below] {
+      set feed [$pin getNet]
+      set delay [odb::dbInst_create $block $delay_master clock_balance_$added]
+      set net [odb::dbNet_create $block clock_balance_net_$added]
+      $net setSigType CLOCK
+      $pin disconnect
+      $pin connect $net
+      [$delay findITerm Y] connect $net
+      [$delay findITerm A] connect $feed
+      lassign [$pin getAvgXY] found x y
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      incr added
+    }
+  }
+  estimate_parasitics -placement
+  dict for {group mean} [group_means $groups] {
+    utl::info FLW 856 "Clock tree: [llength [dict get $groups $group]] registers [expr {$group eq "free" ? "free-running" : "behind $group"}] at [format %.1f $mean] ps."
+  }
+  utl::info FLW 857 "Clock tree: gated branches balanced in $removed buffers taken out and $added delay buffers."
+}
+
 # Build the trunk from the clk port to the partition pins (top only)
 # Every partition pin gets a buffer beside it, fed from its trunk node.
 # Branches that arrive early get delay buffers ahead of their pin buffer,
 # so that every partition pin is clocked within a few ps of the latest.
-set root [[$block findBTerm clk] getNet]
 set ::ncs_tree_loads [$root getITerms]
 set ::ncs_partition_pins {}
 set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -64,7 +215,7 @@ if {[info exists ::env(NCS_CLOCK_TRUNK_TCL)]} {
   }
   set remaining {}
   foreach entry $::ncs_macro_clocks {
-    lassign $entry name net_name early
+    lassign $entry name held_inst held_pin net_name early
     if {![dict exists $::ncs_clock_taps $name]} {
       lappend remaining $entry
       continue
@@ -184,6 +335,8 @@ if {[llength $::ncs_partition_pins] || [info exists ::env(NCS_CLOCK_INSERTION_PS
 }
 
 # Collect the tree below a net through its buffers
+# The macros' own buffers are left out, so that every macro keeps a path of
+# its own from the register tree.
 proc clock_tree_nets {net} {
   set nets [list $net]
   foreach load [$net getITerms] {
@@ -191,7 +344,8 @@ proc clock_tree_nets {net} {
       continue
     }
     set master [[$load getInst] getMaster]
-    if {[$master isBlock] || ![string match {BUF*} [$master getName]]} {
+    if {[$master isBlock] || ![string match {BUF*} [$master getName]]
+        || [regexp {^clock_(macro|tap)_} [[$load getInst] getName]]} {
       continue
     }
     foreach output [[$load getInst] getITerms] {
@@ -210,14 +364,33 @@ proc clock_tree_nets {net} {
 # A partition is clocked early by its own insertion delay, so that its
 # registers switch with the top's.
 # Each macro gets a buffer of its own next to its pin, because an SRAM's
-# 25 fF clock pin would slow a shared leaf, and the buffer's input goes to
-# the tree net whose arrival comes closest to the goal. The first choice
-# assumes 25 ps through the buffer, and the next tries use the delay that
-# was measured.
+# 25 fF clock pin would slow a shared leaf. Without a clock gate the
+# buffer's input goes to the tree net whose arrival comes closest to the
+# goal. Behind a gate the buffer stands between the gate and the pin, since
+# ICGx1 alone would give the SRAM pin about 190 ps of slew, and the gate's
+# clock pin is fed from that tree net through a tap buffer beside the net's
+# driver. Hung on the tree net straight, the four slice gates' wires slowed
+# the free registers' branch that they shared by 45 ps. The goal is taken
+# at the macro pin in either case. The first choice assumes 25 ps through
+# the buffer and 80 ps through tap, wire, gate and buffer, and the next
+# tries use the delay that was measured.
 set macro_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+proc place_beside_driver {inst net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] found x y
+  } else {
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  place_clock_buffer $inst $x $y
+}
+
 set count 0
 foreach entry $::ncs_macro_clocks {
-  lassign $entry name net_name early
+  lassign $entry name held_inst held_pin net_name early
   set pin [[$block findInst $name] findITerm clk]
   set goal [expr {[mean_clock_arrival clk slow] - $early}]
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -225,6 +398,22 @@ foreach entry $::ncs_macro_clocks {
   set buffer [odb::dbInst_create $block $macro_master clock_macro_$count]
   set macro_net [odb::dbNet_create $block clock_macro_net_$count]
   $macro_net setSigType CLOCK
+  set tap ""
+  if {$held_inst eq $name} {
+    set input [$buffer findITerm A]
+    set through 25.0
+  } else {
+    set gated_net [$pin getNet]
+    $pin disconnect
+    [$buffer findITerm A] connect $gated_net
+    set tap [odb::dbInst_create $block $macro_master clock_tap_$count]
+    set tap_net [odb::dbNet_create $block clock_tap_net_$count]
+    $tap_net setSigType CLOCK
+    [$tap findITerm Y] connect $tap_net
+    [[$block findInst $held_inst] findITerm $held_pin] connect $tap_net
+    set input [$tap findITerm A]
+    set through 80.0
+  }
   [$buffer findITerm Y] connect $macro_net
   $pin connect $macro_net
   set core [$block getCoreArea]
@@ -252,7 +441,6 @@ foreach entry $::ncs_macro_clocks {
     lappend candidates [list $net $arrival $distance]
   }
 
-  set through 25.0
   set tried {}
   set best ""
   set best_error 1e9
@@ -272,11 +460,13 @@ foreach entry $::ncs_macro_clocks {
     }
     lassign $choice net arrival distance
     lappend tried $net
-    set input [$buffer findITerm A]
     if {[$input getNet] ne "NULL"} {
       $input disconnect
     }
     $input connect $net
+    if {$tap ne ""} {
+      place_beside_driver $tap $net
+    }
     estimate_parasitics -placement
     set measured [get_property [sta::find_pin [$pin getName]] arrival_max_rise]
     set through [expr {$measured - $arrival}]
@@ -288,14 +478,21 @@ foreach entry $::ncs_macro_clocks {
       break
     }
   }
-  set input [$buffer findITerm A]
   if {[$input getNet] ne $best} {
     $input disconnect
     $input connect $best
+    if {$tap ne ""} {
+      place_beside_driver $tap $best
+    }
     estimate_parasitics -placement
   }
   set measured [get_property [sta::find_pin [$pin getName]] arrival_max_rise]
   utl::info FLW 843 "Clock tree: $name/clk from [$best getName] at [format %.1f $measured] ps, goal [format %.1f $goal] ps."
+  if {$tap ne ""} {
+    set gate_pin [[$block findInst $held_inst] findITerm $held_pin]
+    set gate_arrival [get_property [sta::find_pin [$gate_pin getName]] arrival_max_rise]
+    utl::info FLW 855 "Clock tree: gate $held_inst clocked at [format %.1f $gate_arrival] ps, [format %.1f [expr {$goal + $early - $gate_arrival}]] ps ahead of the register mean."
+  }
 }
 global_connect
 

@@ -37,7 +37,13 @@ if {[info exists ::env(NCS_PARTITION_CLOCKS)]} {
 # well apart from the registers. They are hung on the register tree after it
 # is built, each at a point chosen for its schedule: an SRAM 40 ps ahead of
 # the registers, a partition ahead by its own insertion delay.
+# An SRAM behind a clock gate keeps its pin on the gate, and the gate's
+# clock pin is held back instead. Balanced as an ordinary sink, the gate
+# would put the SRAM pin after the registers, since the only tree net near
+# the SRAM's goal would then be the gate's own output.
+source $::env(NCS_FLOW)/lib/clock_gates.tcl
 set ::ncs_macro_clocks {}
+set gated 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match fakeram_* $master]} {
@@ -51,8 +57,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   set pin [$inst findITerm clk]
+  set gate [clock_gate_of $pin]
+  if {$gate ne ""} {
+    set loads [llength [[[$gate getFirstOutput] getNet] getITerms]]
+    if {$loads != 2 || [[$gate getFirstOutput] getNet] ne [$pin getNet]} {
+      utl::error FLW 849 "Clock tree: [$inst getName] shares its clock gate [$gate getName] with other loads."
+    }
+    set pin [$gate findITerm CLK]
+    incr gated
+  }
   set net [$pin getNet]
-  lappend ::ncs_macro_clocks [list [$inst getName] [$net getName] $early]
+  lappend ::ncs_macro_clocks [list [$inst getName] [[$pin getInst] getName] [[$pin getMTerm] getName] [$net getName] $early]
   $pin disconnect
 }
-utl::info FLW 840 "Clock tree: [llength $::ncs_macro_clocks] macro clock pins held back."
+utl::info FLW 840 "Clock tree: [llength $::ncs_macro_clocks] macro clock pins held back, $gated of them at their clock gate."

@@ -303,7 +303,8 @@ proc scan_reach {net passed_name ends} {
 # Order a clock subtree's leaves for the scan chains
 # Below a node whose flops span less than span_um, the leaves are taken
 # latest first, so that every link there goes from a later-clocked leaf to
-# an earlier one. Above it, children follow the tree, latest first.
+# an earlier one. Above it, children follow the tree, latest first. The walk
+# goes on through clock gates, whose flops share the chains of their clock.
 proc scan_tree_leaves {net leaves span_um visited_name} {
   upvar $visited_name visited
   if {[info exists visited([$net getName])]} {
@@ -319,7 +320,8 @@ proc scan_tree_leaves {net leaves span_um visited_name} {
       continue
     }
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || [[$iterm getMTerm] getName] eq "CLK"} {
+    set gate [string match ICG* [[$inst getMaster] getName]]
+    if {[[$inst getMaster] isBlock] || ([[$iterm getMTerm] getName] eq "CLK" && !$gate)} {
       continue
     }
     foreach output [$inst getITerms] {
