@@ -62,15 +62,16 @@ start = "build/flow/slice/results/asap7/slice/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # At most 1% of the closed slice's cells are added or changed
-# The closed slice holds 21,110 standard cells, fill and taps aside (make
-# slice-eco prints the count), so 1% is 211 cells.
+# The closed slice holds 21,170 standard cells with its clock gates, fill and
+# taps aside (make slice-eco prints the count), so 1% is 211 cells.
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
 max = 211
 
 # Only the nets that the change touches are routed again
-# The change touches 68 nets: the 37 nets that the new cells drive, and 31
+# On the gated slice the change still touches 68 nets (make slice-eco counts
+# them): the 37 nets that the new cells drive, and 31
 # nets of the closed slice that gain or lose a pin (five register outputs,
 # energy[32], the ring's clock leaf and the 24 score_data inputs). The
 # detailed router may rip up a neighbour where a touched net needs its track,

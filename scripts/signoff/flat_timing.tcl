@@ -28,6 +28,47 @@ proc spef_of {level corner} {
     $::root/build/so/${level}_full/parasitics/$tag.spef]
 }
 
+# The first register or macro clock pin behind a clock gate
+# The walk goes through the clock tree's buffers and inverters below the
+# gate's GCLK output.
+proc gate_sink {gate} {
+  set nets [list [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name==GCLK"]]]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_hierarchical]} {
+        # Into a partition: the net inside has the port's name
+        set next [get_nets -quiet [get_full_name $pin]]
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} [get_property $cell ref_name]]} {
+        set next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+      } else {
+        return $pin
+      }
+      if {$next ne "" && [get_full_name $next] ni $seen} {
+        lappend seen [get_full_name $next]
+        lappend nets $next
+      }
+    }
+  }
+  return ""
+}
+
+# The clock gates whose registers launch no path
+proc untimed_gates {} {
+  set untimed {}
+  set gates [get_cells -hierarchical -quiet -filter "ref_name=~ICG*"]
+  foreach gate $gates {
+    set sink [gate_sink $gate]
+    if {$sink eq "" || ![llength [find_timing_paths -from $sink -path_delay max]]} {
+      lappend untimed [get_full_name $gate]
+    }
+  }
+  return [list [llength $gates] $untimed]
+}
+
 # Run one mode at one corner
 # One corner is loaded in each session, so that the fast corner's checks
 # never see the slow corner's Liberty.
@@ -99,6 +140,25 @@ if {[info exists ::env(NCS_RUN)]} {
   }
   read_sdc $root/constraints/ncs_top_$mode.sdc
   read_sdc $root/constraints/ncs_top_flat.sdc
+
+  # Let the clock through the clock gates in shift mode
+  # OpenSTA passes no rising edge through an ICG whose ENA or SE is held at
+  # 1, and the shift constraints hold test_mode, which every gate's SE
+  # takes, at 1: every register behind a gate would go untimed. Shift mode
+  # here leaves test_mode free; each gate then passes the clock, as it does
+  # with test_mode at 1, and paths through test_mode are timed both ways.
+  # NCS_FLAT_HOLD_TEST_MODE=1 keeps the case, for the self-test.
+  if {$mode eq "shift" && [setting NCS_FLAT_HOLD_TEST_MODE 0] ne "1"} {
+    unset_case_analysis [get_ports test_mode]
+  }
+
+  # Every clock gate's registers are timed
+  lassign [untimed_gates] gates untimed
+  puts "flat_timing: $gates clock gates, [llength $untimed] with untimed registers"
+  if {$gates == 0 || [llength $untimed]} {
+    puts "flat_timing: registers untimed behind [llength $untimed] of $gates clock gates ([lrange $untimed 0 4])"
+    exit 1
+  }
 
   # Tighten one input in the self-test
   if {[setting NCS_SELFTEST 0] eq "1"} {

@@ -72,6 +72,7 @@ step flat_timing env NCS_OUT="$own/flat_timing/final" sta -no_init -exit scripts
 step flat_timing_selftest_parasitics bash -c 'out=$1/flat_timing/unmerged; env NCS_FLAT_UNMERGED=1 NCS_FLAT_RUNS="func fast hold" NCS_OUT=$out sta -no_init -exit scripts/signoff/flat_timing.tcl; grep -q "parasitics incomplete" $out/func_fast_hold.log && echo "flat_timing: the unmerged SPEFs were refused"' - "$own"
 step flat_timing_selftest env NCS_SELFTEST=1 NCS_FLAT_INPUTS=placed NCS_FLAT_RUNS="func slow setup" \
   NCS_OUT="$own/flat_timing/selftest" sta -no_init -exit scripts/signoff/flat_timing.tcl
+step flat_timing_selftest_gates bash -c 'out=$1/flat_timing/test_mode; env NCS_FLAT_HOLD_TEST_MODE=1 NCS_FLAT_INPUTS=placed NCS_FLAT_RUNS="shift slow setup" NCS_OUT=$out sta -no_init -exit scripts/signoff/flat_timing.tcl; grep -q "registers untimed behind" $out/shift_slow_setup.log && echo "flat_timing: the gated registers left untimed by test_mode were caught"' - "$own"
 
 # Compare the ECO'd slice's endpoints with the closed slice's
 if [ "${NCS_VARIANT:-frozen}" = eco ]; then
