@@ -34,13 +34,6 @@ export POST_GLOBAL_PLACE_TCL = $(NCS_FLOW)/feed/post_global_place.tcl
 # the clk pin (slow corner), so that the top balances all five pins alike.
 export NCS_CLOCK_INSERTION_PS = 265
 
-# Buffer long clock wires
-# With the free-running ref_* pin registers few and far apart, the tree
-# hung one of them on a mid-level net that ran 75 um unbuffered (80.1 ps of
-# clock slew at TT, against 60). A buffer every 40 um keeps every tree wire
-# short.
-export CTS_BUF_DISTANCE = 40
-
 # Hold margin
 # The margin covers the estimated wires (doc/budgets.rst). Behind the clock
 # gates, three capture registers on a slow branch read 9.2 ps less hold at

@@ -115,12 +115,23 @@ if {[dict size $groups] > 1} {
     tree_groups $root $register_group below
 
     # Take one buffer out of the latest group's own chain
+    # Only a buffer that drives one other clock buffer goes. A leaf buffer
+    # with a single register would hang that register on the net above,
+    # which spans a whole branch: in the feed one free ref_* register so
+    # read 80.6 ps of clock slew at TT, against 60.
     set buffer ""
     foreach pin [group_entries $root $latest $below] {
       set inst [$pin getInst]
       set output [[$inst getFirstOutput] getNet]
-      if {[string match BUF* [[$inst getMaster] getName]] && [llength [$output getITerms]] == 2} {
-        set buffer $inst
+      if {![string match BUF* [[$inst getMaster] getName]] || [llength [$output getITerms]] != 2} {
+        continue
+      }
+      foreach load [$output getITerms] {
+        if {[$load getInst] ne $inst && [regexp {^(BUF|INV|CKINV|HB)} [[[$load getInst] getMaster] getName]]} {
+          set buffer $inst
+        }
+      }
+      if {$buffer ne ""} {
         break
       }
     }
