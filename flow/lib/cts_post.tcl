@@ -10,6 +10,81 @@ read_sdc $::env(NCS_SDC)
 estimate_parasitics -placement
 report_wns
 
+# Move lone registers off the tree's branch nets
+# The tree builder can leave a register on a net that also drives clock
+# buffers, and such a net spans a whole branch: in the feed, one free ref_*
+# register on a branch net 73 um wide read 80.6 ps of clock slew at TT,
+# against 60, and a sample capture register on another was the feed's
+# worst hold endpoint. Each such register moves to the leaf net nearest to
+# it below the same net, a buffer that drives no other clock buffer, so that
+# it stays in its group and is clocked with the registers around it.
+proc drives_clock_buffer {inst} {
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[[$load getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set lifted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaves {}
+  set registers {}
+  set branch 0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set branch 1
+      if {[string match BUF* $master] && ![drives_clock_buffer $inst]} {
+        lappend leaves $inst
+      }
+    } elseif {[regexp {^(DFF|SDF)} $master]} {
+      lappend registers $load
+    }
+  }
+  if {!$branch || ![llength $registers]} {
+    continue
+  }
+  if {![llength $leaves]} {
+    utl::warn FLW 865 "Clock tree: [llength $registers] registers on branch net [$net getName], which drives no leaf buffer; left there."
+    continue
+  }
+  foreach load $registers {
+    lassign [$load getAvgXY] found x y
+    set best ""
+    set best_distance 1e12
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    set leaf_net [[$best getFirstOutput] getNet]
+    $load disconnect
+    $load connect $leaf_net
+    utl::info FLW 866 "Clock tree: [[$load getInst] getName] moved from branch net [$net getName] to leaf net [$leaf_net getName], [format %.1f [expr {$best_distance / $micron}]] um away."
+    incr lifted
+  }
+}
+utl::info FLW 867 "Clock tree: $lifted registers moved off branch nets."
+
 # Balance the gated branches against the free-running registers
 # The tree builder puts the gates' clock pins on a tree of their own and
 # balances it against the register tree with delay buffers, on its own
