@@ -192,8 +192,7 @@ if {[dict size $groups] > 1} {
     # Take one buffer out of the latest group's own chain
     # Only a buffer that drives one other clock buffer goes. A leaf buffer
     # with a single register would hang that register on the net above,
-    # which spans a whole branch: in the feed one free ref_* register so
-    # read 80.6 ps of clock slew at TT, against 60.
+    # which spans a whole branch (see the step before).
     set buffer ""
     foreach pin [group_entries $root $latest $below] {
       set inst [$pin getInst]
