@@ -47,7 +47,8 @@ proc gate_sink {gate} {
       } else {
         return $pin
       }
-      if {$next ne "" && [get_full_name $next] ni $seen} {
+      # A dummy load's output has no net
+      if {$next ne "" && $next ne "NULL" && [get_full_name $next] ni $seen} {
         lappend seen [get_full_name $next]
         lappend nets $next
       }
