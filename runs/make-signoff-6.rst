@@ -55,6 +55,34 @@ Everything else passed on this build. Figures from its sign-off folders:
      - 16.189
      - +48.6 ps
      - +0.2 ps (FF)
+   * - ``ncs_top``
+     - 26 (failed: levels, goals, record)
+     - 104.881
+     - +103.6 ps
+     - +3.5 ps (FF)
+   * - ``ncs_top_eco`` (release bars)
+     - 27 (failed: levels, goals, record)
+     - 104.886
+     - +103.6 ps
+     - +3.7 ps (FF)
+
+At both tops ``levels`` failed because the partitions' own runs had failed,
+and ``goals`` because the power goal was met while ``signoff/pending``
+still listed it (``nothing fails under the pending row``); the row is gone
+since. Every other check passed at both tops, among them ``rtl``,
+``mutants``, ``coverage``, ``gatesim``, ``lvs``, ``ir`` (0.747% at the top)
+and ``drc``.
+
+The project's scripts passed 9 of 10 on the frozen design and 8 of 11 on
+the ECO'd one. Flat timing stopped in every run with ``get_property NULL
+is not an object``: the new walk from each clock gate to its first register
+reached a clock tree's dummy load, whose output has no net; its placed
+self-tests on the ECO'd netlists stopped the same way. Commit ``054271a``
+mends the walk; on this build's netlists it then finds all 32 gates'
+registers timed in shift mode with ``test_mode`` free, and none with it
+held. The ECO's endpoint check passed: 29,955 endpoint rows, none outside
+the cone lost more than 2 ps. Scan shift passed through every chain at
+every level.
 
 The ECO added 37 cells (bound 211, 1% of the gated slice's 21,170), left 68
 changed nets to route with every other wire held, and rerouted 80 nets in

@@ -12,7 +12,34 @@ banks and reference generation) and four instances of the correlator slice `ncs_
 
 ![Routed top level](runs/top_routed.png)
 
+The picture is the gated top of `gated-build-2` (`make top-routed-image`).
+
 ## Status
+
+Release 1.2, which gates the clocks of the idle correlator, the SRAMs and the reference
+generator, is in progress and not yet signed off. The gated RTL, its specification
+(`doc/specification.rst`, "Clock gating"), the review findings G1 to G4 and their cases
+(`doc/design_review.rst`), the gate tests (a gate run in the locked bench at every level,
+`make lockstep`) and the flow through the gates have landed. The measurement before the change is
+`runs/power-1.rst` (release 1.1: 209.16 mW at the workload at TT). The first release run of the
+gated design, `make-signoff-6` (`runs/make-signoff-6.rst`), built every level and met the power
+goal: the top draws 104.88 mW at the workload (104.89 mW reassembled with the ECO'd slices),
+against at most 135. It failed `record` at every level, on release 1.1's figures, and clock slew
+at one feed register. `runs/gated-build-2.rst` rebuilds the feed and the top with the fix and
+writes the gated design's figures into `runs/signoff.csv`; the single clean
+`make signoff RELEASE=1` of release 1.2 has not been run yet.
+
+| Figure (release 1.2 candidate) | Release 1.1 (`make-signoff-5`) | Gated | Run |
+|---|---|---|---|
+| Power at the workload, TT, top (reassembled) | 209.16 mW | 104.89 mW (goal at most 135) | `make-signoff-6` |
+| Power, ECO'd slice / feed | 32.727 / 66.012 mW | 16.189 / 33.635 mW | `make-signoff-6`; feed `gated-build-2` |
+| Power and energy per workload run, reassembled top, recorded build | 209.16 mW, 64,144.6 nJ | 104.85 mW, 32,156.3 nJ (`workload_ns` 306,678.3 in both) | `gated-build-2` |
+| Setup at SS: slice, feed, top, ECO'd slice | +67.4, +25.2, +125.2, +16.4 ps | +54.8, +28.1, +109.4, +48.6 ps | `make-signoff-6`; feed and top `gated-build-2` |
+| Hold, worst mode and corner: slice, feed, top, ECO'd slice | +6.7, +1.2, +5.9, +6.7 ps | +0.4, +3.9, +7.0, +0.2 ps | as above |
+| Late ECO: cells changed, nets rerouted | 37, 70 | 37 (bound 211), 80 (bound 102) | `make-signoff-6` |
+| Hold buffers on SRAM input pins | 0 on 296, 592 and 74 (`closure-1`) | 0 at every level: slice 0 of 296 SRAM input pins (577 hold buffers in all), feed 0 of 592 (473), top 0 of 74 (99 in `make-signoff-6`) | flow logs, `make-signoff-6` and `gated-build-2` |
+
+### Release 1.1
 
 Release 1.1 is commit `106f207`: the design with the late ECO, four ECO'd slices whose 24-bit
 score saturates instead of wrapping, reassembled into the unchanged top. Its ECO routes only the
@@ -52,7 +79,7 @@ routed every signal net of the ECO'd slice again. The RTL is frozen at commit `8
 | Flat timing across the levels | no negative slack | frozen slices: func setup +25.2 ps, hold +1.2 ps, shift setup +701.7 ps, hold +1.2 ps; ECO'd slices: func setup +16.4 ps, hold +1.2 ps, shift setup +701.7 ps, hold +1.2 ps | `scripts/signoff/flat_timing.tcl` on `make-signoff-5` |
 | SLVT share | at most 25% of cells | within the bar at every level | `scripts/signoff/targets.tcl` on `make-signoff-5` |
 | Static IR drop | 0.75% in a partition, 2.25% at the top, 3% summed | slice 0.34%, feed 0.57%, top 1.42%; top and feed summed 1.99% | `make-signoff-5` |
-| Power at the workload, SS | reported | top 209.2 mW with the ECO'd slices (estimate: SRAM at 3 mW) | `make-signoff-5` |
+| Power at the workload, TT | reported | top 209.2 mW with the ECO'd slices (estimate: SRAM at 3 mW) | `make-signoff-5` |
 | Late ECO size | at most 1% of the slice's cells (211 of 21,110) | 37 added, 0 removed, resized or moved | `make-signoff-5` |
 | Late ECO route | only the nets that the change touches, at most 102 (68 touched and 34 of rip-up; 1% of 21,354 is 213) | 70 nets rerouted: the 68, and `u_score/_0059_` and the clock root, which the router changed beside them; release 1.0 rerouted 9,081. Outside the change no endpoint lost more than 2 ps (largest -1.60 ps; 6,336 of 29,887 checks moved by 0.1 ps or more, 23,187 in 1.0) | `make-signoff-5` |
 | Late ECO outline, pins, macros | unchanged, no placed cell moved | unchanged (`frozen` passes) | `make-signoff-5` |
@@ -63,18 +90,36 @@ routed every signal net of the ECO'd slice again. The RTL is frozen at commit `8
 
 What is open:
 
+- Release 1.2 is not signed off. Its clean `make signoff RELEASE=1` has not run: the first one
+  (`make-signoff-6`) ran before the gated design's figures were recorded and before the feed's
+  clock fix. `gated-build-2` recorded them; the next step is one clean release run from the
+  commit that holds them.
+- Hold is thin in the gated slice: +0.4 ps at FF in the closed slice and +0.2 ps in the ECO'd
+  slice (`make-signoff-6`), against +6.7 ps in release 1.1. The slice's hold margin (5 ps,
+  `doc/budgets.rst`) was derived on release 1.1's tree and has not been measured again on the
+  gated one.
+- Weaknesses of the gate tests: dropping the top sweep gate's reset term passes the locked bench
+  and is caught only by `make lockstep`; a feed bank gate's `~rst_n` stuck at 1 survives (power
+  only, `tb/README.rst`); no simulation runs a scan capture cycle through the gates.
+- Of the 104.3 mW saved at the top, about 65 mW comes from the SRAM clock pins, and rests on the
+  kit's SRAM Liberty, which charges 1.345 pJ on every clock edge at the pin
+  (`runs/power-1.rst`).
+- Flat timing (`scripts/signoff/flat_timing.tcl`) leaves `test_mode` free in shift mode, since
+  OpenSTA passes no edge through an ICG whose SE is held at 1; it fails if any gate's registers
+  launch no path. Sign-off's own shift timing holds `test_mode` at 1.
 - The top does not repeat from one clone to another: on one thread its clock tree stage repeats
   within a checkout, and in clones whose paths and environments have the same lengths, but the
   repair's buffers and nets take an order that follows the process's memory
-  (`runs/top-repeat-1.rst`). The figures of such runs differ by tenths of a picosecond.
+  (`runs/top-repeat-1.rst`). Rebuilding the stage's database from its DEF in name order
+  (`runs/top-repeat-2.rst`) made two clones write the same database from release 1.1's
+  placement. The figures of such runs differ by tenths of a picosecond.
 - The clock tree step's estimate reads 12 to 24 ps late at the partition pins (142.2 ps against
-  127.5 ps extracted at `u_slice0/clk`). `doc/integration.rst` gives the known part of the cause
-  (lone trunk wires extract at about 0.10 fF/um against the kit's 0.147 to 0.176); the lone-wire
-  extraction, the router's layer choice and the error at the top's own registers stay open, and
-  the step's target sits about 8 ps above the partitions' mean register arrival.
-- Flat hold is +1.2 ps, inside the feed, where its own sign-off gives the same figure.
+  127.5 ps extracted at `u_slice0/clk`, release 1.1). `doc/integration.rst` gives the known part
+  of the cause (lone trunk wires extract at about 0.10 fF/um against the kit's 0.147 to 0.176);
+  the lone-wire extraction, the router's layer choice and the error at the top's own registers
+  stay open.
 - The SRAM figures rest on the kit's typical-only SRAM model, so power, IR and the SRAM paths'
-  timing are estimates. DRC at the top runs on sign-off's sample of 177 of 882 windows.
+  timing are estimates. DRC at the top runs on sign-off's sample of its windows.
 
 ## Using the repository
 
@@ -108,7 +153,11 @@ the project's scripts on the frozen and the ECO'd design, and gathers the hand-o
 
 Flow targets per level (`slice`, `feed`, `top`): `LEVEL-synth`, `LEVEL-floorplan`,
 `LEVEL-place`, `LEVEL-report`, `LEVEL-image`. Builds go to `build/`. Set `NUM_CORES` to pin the
-thread count.
+thread count. `make LEVEL-gating GATING_STAGE=6_final GATING_SPEF=<sign-off folder>/parasitics`
+reports every clock gate's setup and hold checks at SS and FF in both modes, the insertion delay
+of each gated group against the free-running registers, and each SRAM clock pin's arrival
+against the register mean (`scripts/clock_gating.tcl`). `make activity` measures each macro's
+`ce` share and each gate's busy share over the workload run (`runs/power-1.rst`).
 
 ## Tools
 
