@@ -354,9 +354,12 @@ the estimate puts under 20 ps are counted, since those are the ones that a
 
 Each margin is the highest difference between estimate and sign-off,
 rounded up to the next picosecond. The clock gates moved the feed's figure:
-in a gated build, three registers of the sample capture on a slow branch of
-the tree read 9.2 ps less hold at sign-off than at repair (-2.2 ps at a
-margin of 7), so the feed's margin is now 11. The top also takes the amount by which
+in a development build of the gated design, three registers of the sample
+capture on a slow branch of the tree read 9.2 ps less hold at sign-off than
+at repair (-2.2 ps at a margin of 7), so the feed's margin is now 11. At 11
+the feed's hold is +3.6 ps in ``make-signoff-6`` and +3.9 ps in
+``gated-build-2``. The margins have not been measured again with ``make
+hold-margin`` on a gated build. The top also takes the amount by which
 flat timing reads worse than the top alone, which happens at registers fed
 from a partition pin (5.2 ps at ``u_sequencer/rd_ready_q`` from
 ``u_feed/rd_ready``), because the top sees the partitions only through their
