@@ -28,10 +28,10 @@ same thread counts as ``make signoff`` (8 for the feed and the top).
   recorded figures (``--only design,size,placement,structure,exceptions,
   sdc,constrained,clocks,slack,routing,bench,power,levels,goals,
   electrical,parasitics,corners,macros``): 18 of 18 passed at each top, and
-  SIGNOFF PARTIAL, as ``--only`` gives. The RTL checks
-  (``rtl``, ``mutants``, ``coverage``, ``gatesim``), LVS and DRC of the top
-  were left out here; they passed at both tops in ``make-signoff-6`` on the
-  same RTL, and the release run repeats them.
+  SIGNOFF PARTIAL, as ``--only`` gives. Gate-level simulation,
+  equivalence, crossings, grid, IR, LVS and DRC of the tops ran apart
+  (see below); ``rtl``, ``mutants`` and ``coverage`` did not run on this
+  build.
 
 Figures
 -------
@@ -140,4 +140,44 @@ after the pin in the feed and 248.1 ps in the slice (``ncs_feed_clock.txt``,
 Project scripts
 ---------------
 
-OWN
+``scripts/signoff/run_all.sh`` on this build (the slice folders are the
+record runs on ``make-signoff-6``'s slice), frozen design: 9 of 10 passed.
+
+- ``flat_timing`` passed: func setup at SS +30.4 ps and hold at FF
+  +3.9 ps, shift setup +756.8 ps and hold +3.9 ps, 0 failing endpoints; in
+  every run ``32 clock gates, 0 with untimed registers``. The worst flat
+  hold is the feed's own figure; the slice's +0.4 ps in its own sign-off
+  comes from its input budget and reads better with the real drivers.
+- ``flat_timing_selftest_gates`` passed: with ``test_mode`` held at 1 in
+  shift mode the run stops with ``registers untimed behind 32 of 32 clock
+  gates``.
+- ``scan_shift``, ``four_state``, their self-tests, ``targets_selftest``
+  and both other flat timing self-tests passed.
+- ``targets`` failed on this build's folders only: ``build/so/top_full``
+  came from the ``--only`` record run, which has no ``ir`` check, so
+  ``FAIL ir: ... gives no ir_drop_pct``. Run again with
+  ``NCS_IR_REPORTS`` naming the top's report from the run of the other
+  groups (below), it gave ``TARGETS PASS``: 130,007 placed cells over all
+  levels (+7.0% from the plan of 121,500, within 15%; +15.1% from the first
+  estimate of 113,000), 25 SRAMs, SLVT at most 0.9% at any level, channels
+  11.664 to 11.880 um, the five-cycle sample path in all four slices, IR
+  drop 0.214% in the slice, 0.326% in the feed, 0.746% at the top and
+  1.072% summed.
+
+The ECO'd design's scripts: 10 of 11 passed, with the same ``targets``
+failure for the same reason. Flat timing with the ECO'd slices: func setup
++30.4 ps, hold +3.9 ps, shift setup +756.8 ps, hold +3.9 ps. The ECO's
+endpoint check passed: 0 endpoints outside the cone lost more than 2 ps
+(the largest loss, -468.2 ps at ``u_score/score_data[0]``, lies inside it).
+
+The tops' other checks
+----------------------
+
+``signoff run --only gatesim,equiv,crossings,grid,ir,drc,lvs,frozen`` on
+this build's tops passed every group at both: 7 at ``ncs_top``, 8 at
+``ncs_top_eco`` (with ``frozen``), IR 0.746%, 0 DRC violations on
+sign-off's sample of 177 windows. Left out at the tops in this build:
+``rtl``, ``mutants`` and ``coverage``, which read only the RTL and the
+bench and passed in ``make-signoff-6`` on the same RTL, and ``lock``. So
+every check of every configuration has passed on the gated design, but
+not in one run: the clean release run is still to come.

@@ -26,8 +26,11 @@ gated design, `make-signoff-6` (`runs/make-signoff-6.rst`), built every level an
 goal: the top draws 104.88 mW at the workload (104.89 mW reassembled with the ECO'd slices),
 against at most 135. It failed `record` at every level, on release 1.1's figures, and clock slew
 at one feed register. `runs/gated-build-2.rst` rebuilds the feed and the top with the fix and
-writes the gated design's figures into `runs/signoff.csv`; the single clean
-`make signoff RELEASE=1` of release 1.2 has not been run yet.
+writes the gated design's figures into `runs/signoff.csv`; there the feed gave SIGNOFF PASS, and
+every check of both tops passed, in two runs of their groups, apart from the RTL-only checks,
+which passed in `make-signoff-6`. Flat timing with the ECO'd slices: func setup +30.4 ps, hold
++3.9 ps, shift setup +756.8 ps, hold +3.9 ps, with every clock gate's registers timed
+(`gated-build-2`). The single clean `make signoff RELEASE=1` of release 1.2 has not been run yet.
 
 | Figure (release 1.2 candidate) | Release 1.1 (`make-signoff-5`) | Gated | Run |
 |---|---|---|---|
@@ -141,9 +144,10 @@ patched model's unit tests), the comparison of the gated design with the same RT
 clock gate held open (`make lockstep`, described in `tb/README.rst`), the slice through global
 placement with the flow's constraint and supply checks, the early constraint checks at every
 level, the floorplan and scan target checks and the self-test of the ECO endpoint check. CI calls it through `.ci/run`. A clean clone of commit
-`c3b8f69` (the release's flow with the ECO picture's generator), run through `.ci/run` with an empty HOME,
-`CI_CORES=2` and the lowest priority beside the release build `make-signoff-5` on the same machine,
-passed all 10 steps in 49 minutes; the time on an idle machine was not measured.
+`57ee268` (the gated design's flow, scripts and recorded figures), run through `.ci/run` with an
+empty HOME, `CI_CORES=2` and the lowest priority beside the sign-off runs of `gated-build-2` on
+the same machine, passed all 11 steps in 42 minutes; the time on an idle machine was not
+measured.
 
 `make signoff RELEASE=1` rebuilds every level from a clean state, applies the ECO, reassembles
 the top, runs sign-off on all five configurations (the final three with the release bars) and
