@@ -213,6 +213,36 @@ def case_bad_fields():
         checks=[expect(20, cell.pci, 520, 0, rank=0)])
 
 
+def case_held_sets():
+    first = place(fdd_cell(3 * 20 + 1, gains=(0.8, 0.4j), seed=321), FIRST_WINDOW, 433, 0)
+    second_window = FIRST_WINDOW + model.WINDOW + 256
+    second = place(fdd_cell(3 * 71 + 1, gains=(0.5 - 0.5j, 0.7), seed=322), second_window, 602, 1)
+    requests = [
+        Request(aim(first, 433, 0, 26, 433, 433, carrier=1)),
+        Request(aim(second, 602, 1, 27, 602, 602, carrier=2)),
+    ]
+
+    # Capture the third in the second frame, since it waits for the first set
+    released = min(entry[3] for entry in schedule(requests, SLACK))
+    third_window = FIRST_WINDOW + 512
+    third_start = model.GRID + third_window
+    assert third_start > released + ACCEPT_MARGIN
+    third = place(fdd_cell(3 * 130 + 1, gains=(0.6j, -0.7 + 0.3j), seed=323), third_window, 520, 0)
+    requests.append(Request(aim(third, 520, 0, 28, 520, 520, carrier=3)))
+    return Case(
+        "held_sets",
+        "Three one-lag candidates with one PSS identity, all presented at beat 0. The first two hold both "
+        "capture sets, so the third waits at the command port until the last beat of the first result is "
+        "taken, and it is captured in the second frame. The testbench slows and holds the result port "
+        "during these results.",
+        [first, second, third], requests, seed=331,
+        notes=[f"The third command must be accepted before beat {third_start}, where its A window starts "
+               f"in the second frame, and its capture ends at beat {third_start + model.HALF_FRAME + model.WINDOW}."],
+        minimum_beats=third_start + model.HALF_FRAME + model.WINDOW,
+        checks=[expect(26, first.pci, 433, 0, rank=0), expect(27, second.pci, 602, 1, rank=0),
+                expect(28, third.pci, 520, 0, rank=0)])
+
+
 def case_lag_single():
     first = CellSignal(pci=3 * 33, tdd=1, extended=1, frame_start=0, gains=(0.9j, 0.4), seed=41)
     place(first, FIRST_WINDOW, 0, 0)
@@ -326,6 +356,7 @@ def all_cases():
         case_mode("tdd_extended", 1, 1, 3 * 167 + 0, 3 * 88 + 0, 231),
         case_three_cells(),
         case_bad_fields(),
+        case_held_sets(),
         case_lag_single(),
         case_lag_full(),
         case_full_scale(),
