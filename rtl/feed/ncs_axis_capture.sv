@@ -7,6 +7,7 @@ module ncs_axis_capture
 ) (
   input  logic                  fe_clk,
   input  logic                  rst_n,
+  input  logic                  quiet_n,
 
   // Stream pins
   input  logic [31:0]           s_axis_tdata,
@@ -73,13 +74,15 @@ module ncs_axis_capture
   assign fifo_entry = {tdata_q, beat_position, beat_position_valid};
 
   // Keep room for the beat in the pin register and one more
+  // quiet_n falls one edge before rst_n, so no beat is taken at an edge at
+  // which the registers behind the pin are in reset.
   assign level_bound = fifo_level + beat + tready_q;
 
   always_ff @(posedge fe_clk) begin
     if (!rst_n) begin
       tready_q <= 1'b0;
     end else begin
-      tready_q <= level_bound <= (LEVEL_W + 1)'(FIFO_DEPTH - 1);
+      tready_q <= quiet_n && level_bound <= (LEVEL_W + 1)'(FIFO_DEPTH - 1);
     end
   end
 

@@ -81,6 +81,7 @@ module ncs_feed
   logic                fifo_read_enable;
   logic                front_end_restart;
   logic                front_end_rst_n;
+  logic                front_end_quiet_n;
 
   logic                fifo_write;
   logic [ENTRY_W-1:0]  fifo_entry;
@@ -148,13 +149,15 @@ module ncs_feed
     .fifo_read_rst_n   (fifo_read_rst_n),
     .fifo_read_enable  (fifo_read_enable),
     .front_end_restart (front_end_restart),
-    .front_end_rst_n   (front_end_rst_n)
+    .front_end_rst_n   (front_end_rst_n),
+    .front_end_quiet_n (front_end_quiet_n)
   );
 
   // Sample intake and clock crossing
   ncs_axis_capture #(.FIFO_DEPTH(FIFO_DEPTH)) u_axis_capture (
     .fe_clk        (fe_clk),
     .rst_n         (front_end_rst_n),
+    .quiet_n       (front_end_quiet_n),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tuser  (s_axis_tuser),

@@ -13,7 +13,8 @@ module ncs_feed_reset (
   output logic front_end_restart,
 
   // Front-end clock side
-  output logic front_end_rst_n
+  output logic front_end_rst_n,
+  output logic front_end_quiet_n
 );
 
   logic core_pin_rst_n;
@@ -75,5 +76,11 @@ module ncs_feed_reset (
   assign fifo_read_enable = ~read_hold;
   assign front_end_restart = ~fe_rst_core_n;
   assign front_end_rst_n = front_end_rst_q_n;
+
+  // Close the sample port one edge ahead of the front-end reset
+  // The synchronisers' outputs lead front_end_rst_n by one fe_clk edge, so
+  // s_axis_tready is already low at the first edge at which the pin
+  // registers and the FIFO write side are in reset.
+  assign front_end_quiet_n = core_rst_fe_n & fe_rst_fe_n;
 
 endmodule

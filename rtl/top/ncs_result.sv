@@ -24,6 +24,7 @@ module ncs_result
   input  logic [1:0]            good_nid2,
   output logic                  good_idle,
   output logic                  good_issued,
+  output logic                  good_taken,
 
   // CRS scores by rank
   input  logic                  crs_write,
@@ -50,6 +51,7 @@ module ncs_result
   logic [3:0]         beat;
   logic               good_pending;
   logic               flag_pending;
+  logic               flag_waiting;
   logic [4:0]         flag_tag_q;
   logic [2:0]         flag_carrier_q;
   logic [4:0]         good_tag_q;
@@ -79,6 +81,8 @@ module ncs_result
   logic               second_valid;
   logic [63:0]        second_data;
   logic               confirmed;
+  logic               compared;
+  logic               rank_confirmed;
   logic [8:0]         pci;
   logic [63:0]        identity_beat;
   logic [63:0]        score_beat;
@@ -91,6 +95,7 @@ module ncs_result
   logic               push;
   logic               second_free;
   logic               first_free;
+  logic               taken;
 
   // Flow control, with the skid entry cutting res_ready off from the engine
   assign res_valid = res_valid_q && valid_gate;
@@ -101,7 +106,8 @@ module ncs_result
   assign issue = engine != ENGINE_IDLE && first_free;
   assign beat_rank = beat[3:1];
 
-  assign flag_busy = flag_pending;
+  // A flagged result waits from its push until its score beat is taken
+  assign flag_busy = flag_waiting;
   assign good_idle = !good_pending && engine != ENGINE_GOOD;
 
   // Keep the CRS score of each rank
@@ -221,7 +227,10 @@ module ncs_result
   end
 
   // Stage 2: format the beat
-  assign confirmed = !first_error && first_crs >= crs_thr;
+  // Each rank is compared once, as its identity beat is formatted, and its
+  // score beat carries the same bit.
+  assign compared = !first_error && first_crs >= crs_thr;
+  assign confirmed = first_kind ? rank_confirmed : compared;
   assign pci = {first_group, 1'b0} + {1'b0, first_group} + {7'd0, first_nid2};
 
   assign identity_beat = {29'd0, first_carrier, first_tag, first_rank, pci, first_lag,
@@ -242,6 +251,9 @@ module ncs_result
   always_ff @(posedge clk) begin
     if (first_valid && second_free) begin
       second_data <= first_kind ? score_beat : identity_beat;
+      if (!first_kind) begin
+        rank_confirmed <= compared;
+      end
     end
   end
 
@@ -274,11 +286,30 @@ module ncs_result
   end
 
   // Count results whose last beat is taken
+  assign taken = res_valid && res_ready && res_data[1] && res_data[0];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_count <= 8'd0;
-    end else if (res_valid && res_ready && res_data[1] && res_data[0]) begin
+    end else if (taken) begin
       res_count <= res_count + 8'd1;
+    end
+  end
+
+  // Free a capture set or the flagged slot when its result's last beat is
+  // taken at the port, not when the engine issues it: up to four beats of a
+  // result wait in the format stage, the skid entry and the output register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      good_taken <= 1'b0;
+      flag_waiting <= 1'b0;
+    end else begin
+      good_taken <= taken && !res_data[2];
+      if (flag_push) begin
+        flag_waiting <= 1'b1;
+      end else if (taken && res_data[2]) begin
+        flag_waiting <= 1'b0;
+      end
     end
   end
 

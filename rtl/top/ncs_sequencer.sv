@@ -70,6 +70,7 @@ module ncs_sequencer
   output logic [1:0]            good_nid2,
   input  logic                  good_idle,
   input  logic                  good_issued,
+  input  logic                  good_taken,
 
   // Status
   output logic                  busy,
@@ -119,6 +120,8 @@ module ncs_sequencer
   logic [1:0] cap_requested;
   logic [1:0] captured;
   logic [1:0] cap_want;
+  logic [1:0] draining;
+  logic       taken_set;
   logic       cap_pick;
   logic [2:0] cap_settle;
   logic       cap_issue;
@@ -170,6 +173,13 @@ module ncs_sequencer
   assign good_nid2 = head_nid2;
 
   assign busy = |slot_valid;
+
+  // Free a capture set when the last beat of its result is taken at the
+  // result port. The sequencer moves on to the other set as soon as the last
+  // beat is issued; the issued set drains until then and is not started or
+  // captured again.
+  assign release_slot = good_taken;
+  assign release_set = taken_set;
   assign crs_rank = rank;
 
   // Request captures, oldest slot first
@@ -260,8 +270,8 @@ module ncs_sequencer
       arm_crs <= 1'b0;
       sorter_clear <= 1'b0;
       good_start <= 1'b0;
-      release_slot <= 1'b0;
-      release_set <= 1'b0;
+      draining <= 2'b00;
+      taken_set <= 1'b0;
     end else begin
       gen_valid <= 1'b0;
       rd_valid <= 1'b0;
@@ -269,11 +279,17 @@ module ncs_sequencer
       arm_crs <= 1'b0;
       sorter_clear <= 1'b0;
       good_start <= 1'b0;
-      release_slot <= 1'b0;
+
+      // Results leave in the order of their sets, so the set of each result
+      // whose last beat is taken alternates like the head
+      if (release_slot) begin
+        draining[release_set] <= 1'b0;
+        taken_set <= !taken_set;
+      end
 
       case (state)
         IDLE: begin
-          if (slot_valid[head]) begin
+          if (slot_valid[head] && !draining[head]) begin
             state <= WAIT_CAPTURE;
           end
         end
@@ -367,8 +383,7 @@ module ncs_sequencer
 
         RESULT_WAIT: begin
           if (good_issued) begin
-            release_slot <= 1'b1;
-            release_set <= head;
+            draining[head] <= 1'b1;
             head <= !head;
             state <= IDLE;
           end

@@ -144,6 +144,7 @@ module ncs_top
   logic [1:0]                     good_nid2;
   logic                           good_idle;
   logic                           good_issued;
+  logic                           good_taken;
   logic                           busy;
   logic                           refs_valid;
   logic [23:0]                    sweep_cycles;
@@ -459,6 +460,7 @@ module ncs_top
     .good_nid2    (good_nid2),
     .good_idle    (good_idle),
     .good_issued  (good_issued),
+    .good_taken   (good_taken),
     .busy         (busy),
     .refs_valid   (refs_valid)
   );
@@ -568,6 +570,7 @@ module ncs_top
     .good_nid2    (good_nid2),
     .good_idle    (good_idle),
     .good_issued  (good_issued),
+    .good_taken   (good_taken),
     .crs_write    (crs_valid),
     .crs_rank     (crs_rank),
     .crs_score    (crs_score),
