@@ -67,7 +67,7 @@ set_max_delay 600 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
 # Test mode is held low in functional use and reaches only the clock gates'
-# test enables, which see the clock about 110 ps ahead of the register mean.
+# test enables, which see the clock up to 190 ps ahead of the register mean.
 # Bound its fan-out instead of timing it against clk, as for scan enable.
 set_max_delay 600 -ignore_clock_latency -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]

@@ -81,7 +81,7 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
 # Test mode is held low in functional use. It reaches the clock gates' test
-# enables, which see the clock up to 180 ps ahead of the register mean, the
+# enables, which see the clock up to 200 ps ahead of the register mean, the
 # partition pins, and the sequencer's references-valid flag. Bound its
 # fan-out tree instead of timing it against clk, as for scan enable.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports test_mode]

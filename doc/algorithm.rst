@@ -227,9 +227,10 @@ Capture windows and bank layout
 -------------------------------
 
 Set s (0 or 1), occurrence o (0 for A, 1 for B) and antenna a use bank
-4s + 2o + a. Window sample w (0 to 1,023) is the beat at position
-(start + w) mod 38,400, with start = ``cap_start_a`` or ``cap_start_b``. It is
-stored in polyphase order:
+4s + 2o + a. Window sample w (0 to 1,023) is the w-th beat after the start
+beat, at position (start + w) mod 38,400 unless the count restarts inside the
+window, with start = ``cap_start_a`` or ``cap_start_b``. It is stored in
+polyphase order:
 
 * branch b = w & 1 and branch sample m = w >> 1,
 * bank word 128b + (m >> 2),

@@ -404,11 +404,11 @@ These inputs have no budget against a clock. Each is bounded instead by
    * - ``test_mode`` at a partition
      - 600
      - held low in functional use. It reaches the clock gates' test
-       enables, which are clocked up to 180 ps ahead of the register mean.
+       enables, which are clocked up to 190 ps ahead of the register mean.
    * - ``test_mode`` at the top
      - 1000
-     - as above, from the top's port. It also clears the references-valid
-       flag.
+     - as above, from the top's port, whose gates are clocked up to 200 ps
+       ahead of the register mean. It also clears the references-valid flag.
    * - ``rst_n``, ``fe_rst_n``, ``cfg_rst_n`` at the top, ``fe_rst_n`` at
        the feed
      - 1000

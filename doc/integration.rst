@@ -165,9 +165,12 @@ The exact pin positions and layers are those of the block's LEF
 Port timing budgets
 -------------------
 
-The budgets give the delay outside the block, as seen from the block's pins,
-with the clock at the pin as reference. The block meets its side of each
-budget at SS and FF with 30 ps setup and 10 ps hold uncertainty.
+The budgets give the delay outside the block, as seen from the block's pins.
+Each budget counts from the mean arrival of its clock at the block's
+registers, which lies the latency of the clock latency table after the clock
+port, so the chip times its side of the ports against that arrival. The block
+meets its side of each budget at SS and FF with 30 ps setup and 10 ps hold
+uncertainty.
 
 .. list-table::
    :header-rows: 1

@@ -146,14 +146,17 @@ A beat is accepted at a rising edge of ``fe_clk`` at which ``s_axis_tvalid``
 and ``s_axis_tready`` are both high. The feed counts accepted beats on its
 sample counter. A beat with ``s_axis_tuser`` high has position 0, every other
 beat has the previous position plus 1, and the count wraps from 38,399 to 0.
-A beat with ``s_axis_tuser`` high restarts the count wherever it comes. After
+A beat with ``s_axis_tuser`` high restarts the count wherever it comes. A
+window that is open when the count restarts takes the 1,024 beats that follow
+its start, so a command whose capture spans a restart is answered from both
+counts. After
 any reset of the sample path the counter is invalid, and beats are not
 captured until the next beat with ``s_axis_tuser`` high. You may leave
 ``s_axis_tvalid`` low on any cycle, since only accepted beats count.
 
 ``s_axis_tready`` also guards the space in the FIFO. The core drains one entry
-per ``clk`` cycle, four times the fastest beat rate, so in practice the port
-stops only around resets.
+per ``clk`` cycle, four times the fastest beat rate. At the rated clocks
+``s_axis_tready`` is low only around resets.
 
 
 Command
@@ -230,7 +233,10 @@ acceptance and their results come in that order.
 The design cannot tell a good command from a flagged one before taking it, so
 it takes a command only when it could hold it either way. The top holds at
 most two good commands (one per capture set) and one waiting flagged result. A
-capture set is freed when the last beat of its command's results is taken.
+capture set is freed when the last beat of its command's results is taken,
+and the flagged slot when the score beat of the flagged result is taken.
+``cmd_ready`` is low in the three cycles after each acceptance, and rises
+within four cycles after a capture set or the flagged slot is freed.
 
 
 Results
@@ -321,7 +327,8 @@ command's result is therefore 16 beats. Fields that the tables leave out are 0.
      - ``carrier``
      - from the command
 
-A flagged result is two beats, an identity beat and a score beat. Both carry
+A flagged result is two beats, an identity beat and a score beat. The two
+beats are consecutive. Both carry
 ``kind``, ``tag``, ``carrier``, ``error`` = 1 and ``last`` = 1, and every
 other field is 0. A flagged result can be returned before the results of
 commands accepted earlier, so match it by tag, but it never splits another
@@ -348,18 +355,21 @@ asserted and until the logic behind it has left reset.
    * - ``s_axis_tready``
      - ``fe_rst_n``
      - low from edge 4 of ``fe_clk`` after the fall
-     - when ``s_axis_tready`` rises. Beats before the next ``s_axis_tuser``
-       are not captured.
+     - when ``s_axis_tready`` rises, within 8 ``fe_clk`` cycles after the
+       last of ``fe_rst_n`` and ``rst_n`` is released. Beats before the next
+       ``s_axis_tuser`` are not captured.
    * - ``s_axis_tready``
      - ``rst_n``
      - low from edge 6 of ``fe_clk`` after the fall
      - when ``s_axis_tready`` rises, after both sides of the feed have left
-       reset
+       reset, within 8 ``fe_clk`` cycles after the last of ``fe_rst_n`` and
+       ``rst_n`` is released
    * - ``cmd_ready``
      - ``rst_n``, ``cfg_rst_n``
      - low from edge 4 of ``clk`` after the fall
      - when ``cmd_ready`` rises, after the core copies of the ring registers
-       are loaded
+       are loaded, within 10 ``cfg_clk`` cycles after the last of ``rst_n``
+       and ``cfg_rst_n`` is released, while ``CTRL.enable`` is 1
    * - ``res_valid``
      - ``rst_n``
      - low from edge 4 of ``clk`` after the fall. Beats not yet taken are
@@ -367,7 +377,7 @@ asserted and until the logic behind it has left reset.
      - with the next result
    * - ``ring_out``
      - ``cfg_rst_n``
-     - 0x00 for every byte sampled from edge 4 of ``cfg_clk`` after the fall
+     - 0x00 for every byte sampled from edge 5 of ``cfg_clk`` after the fall
      - a frame whose header is sampled at edge 4 of ``cfg_clk`` after the
        rise, or later
 
@@ -973,10 +983,11 @@ Order and conflicts
      - the windows of both sets overlap in time
      - Both are captured, into different banks.
    * - capture
-     - the counter reaches a window's start within a few cycles of the
-       command's acceptance
+     - a window's start beat is accepted at the sample port within 20 ns
+       before or after the command's acceptance
      - That pass of the counter or the next one, 38,400 beats later, is
-       captured. The order is free.
+       captured. The order is free. Otherwise the first pass after the
+       acceptance is captured.
    * - capture
      - ``fe_rst_n`` while a set is capturing
      - The capture restarts, both windows, once the counter is valid. Only the

@@ -278,11 +278,11 @@ Modes
    * - ``func``
      - as in `Clocks`_
      - 0, 0
-     - SS with max RC (setup), FF with min RC (hold)
+     - SS with max RC (setup and hold), FF with min RC (hold)
    * - ``shift``
      - all three at 10 ns (100 MHz)
      - 1, 1
-     - SS with max RC (setup), FF with min RC (hold)
+     - SS with max RC (setup and hold), FF with min RC (hold)
 
 Both modes use 30 ps setup and 10 ps hold uncertainty and 5% on-chip variation
 on cells and nets. The radio configurations (FDD or TDD, normal or extended
@@ -437,8 +437,10 @@ A candidate's total time is set by its capture. The two windows start 19,200
 positions apart, so after the command is accepted the first window starts
 within 19,200 beats and both are complete within 39,424 beats (10.3 ms at
 3.84 Msps), and never sooner than 20,224 beats (5.3 ms). An SSS generation
-takes at least 336 x 128 = 43,008 cycles at one IFFT sample per cycle, and a
-sweep of the widest lag window (496 lags) 0.67 ms. The correlator is idle
+takes at least 336 x 128 = 43,008 cycles at one IFFT sample per cycle and at
+most 43,500, and the CRS confirmation of the eight ranks takes at most 4,500
+cycles after the sweep. A sweep of the widest lag window (496 lags) takes
+0.67 ms. The correlator is idle
 most of the time, and a new candidate can be accepted as soon as a capture set
 is free.
 
@@ -731,7 +733,12 @@ Floorplan and clocking
 
 The top is a 2:1 rectangle of about 392 x 192 um. Data flows from the west
 edge into the centre and out to both sides. The outlines below are the plan
-and are set from the first synthesis for the target utilization.
+and are set from the first synthesis for the target utilization. A
+partition's placed utilization must stay within 2 points of its target. At
+52 to 54% two points are about 4% of the cell area, which covers the repair
+buffers that placement adds and the spread between syntheses of one RTL (the
+run make-signoff-1 placed the slice at 52.9% and the feed at 52.4%). A larger
+move means that the outline no longer fits its logic and must be set again.
 
 ::
 

@@ -8,7 +8,7 @@ gds = "build/flow/feed/results/asap7/feed/base/6_final.gds"
 
 # Port budgets (doc/budgets.rst); scan shift ports take the 10 ns test clock
 [[timing.port]]
-name = ["rst_n", "test_mode", "cap_*", "gen_*", "rd_*"]
+name = ["rst_n", "cap_*", "gen_*", "rd_*"]
 modes = ["func"]
 input_ns = [0.015, 0.65]
 output_ns = [-0.015, 0.75]

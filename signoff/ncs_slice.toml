@@ -8,7 +8,7 @@ gds = "build/flow/slice/results/asap7/slice/base/6_final.gds"
 
 # Port budgets (doc/budgets.rst); scan shift ports take the 10 ns test clock
 [[timing.port]]
-name = ["rst_n", "test_mode", "smp_*", "ref_*"]
+name = ["rst_n", "smp_*", "ref_*"]
 modes = ["func"]
 input_ns = [0.015, 0.65]
 

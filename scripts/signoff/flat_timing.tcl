@@ -250,8 +250,8 @@ if {$inputs eq "final"} {
   }
 }
 
-# Time each mode, setup at the slow corner and hold at the fast one
-set runs [setting NCS_FLAT_RUNS {func slow setup func fast hold shift slow setup shift fast hold}]
+# Time each mode, setup at the slow corner and hold at both
+set runs [setting NCS_FLAT_RUNS {func slow setup func slow hold func fast hold shift slow setup shift slow hold shift fast hold}]
 set broken 0
 set negative 0
 foreach {mode corner check} $runs {

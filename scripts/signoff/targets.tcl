@@ -239,7 +239,7 @@ foreach {level design} $levels {
 
 # Check the placed utilization of each partition
 # Cells, taps and macros over the core area, as the flow's placement report
-# counts them. The tolerance of 2 points is derived in the README.
+# counts them. The tolerance of 2 points is derived in doc/specification.rst.
 set utilization_tolerance 2.0
 foreach {level target} {slice 54.0 feed 52.0} {
   set block [dict get $placed $level]
