@@ -11,7 +11,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases" / "eco_endpoints"
 MODES = ("func", "shift")
-CORNERS = {"max": "SS", "min": "FF"}
+CHECKS = (("max", "SS"), ("min", "SS"), ("min", "FF"))
 LOSS_LIMIT_FS = 2000
 MOVE_FS = 100
 LISTED = 10
@@ -60,7 +60,7 @@ def read_slacks(path, side):
         if fields[0] != "slack":
             continue
         try:
-            if len(fields) != 7 or fields[1] not in CORNERS or fields[3] not in ("0", "1") or not fields[5]:
+            if len(fields) != 7 or fields[1] not in ("max", "min") or fields[3] not in ("0", "1") or not fields[5]:
                 raise ValueError(line)
             slack = femtoseconds(fields[4])
         except ValueError:
@@ -251,12 +251,12 @@ def print_path(path, changed, log):
 
 
 # Compare every endpoint of both modes
-# Setup is taken at SS and hold at FF, each under its sign-off check name
-# (setup, output setup, hold, output hold).
+# Setup is taken at SS and hold at SS and FF, each under its sign-off check
+# name (setup, output setup, hold, output hold).
 def compare(closed, eco, pins):
     rows = []
     for mode in MODES:
-        for side, corner in CORNERS.items():
+        for side, corner in CHECKS:
             before = read_slacks(closed / "timing" / mode / corner / "sta.tsv", side)
             after = read_slacks(eco / "timing" / mode / corner / "sta.tsv", side)
             for role, endpoint in sorted(set(before) | set(after)):
@@ -279,7 +279,7 @@ def write_table(rows, path):
 
 
 def where(row):
-    return f"{row['endpoint']} ({row['mode']} {row['check']}, {'inside' if row['inside'] else 'outside'} the cone)"
+    return f"{row['endpoint']} ({row['mode']} {row['check']} at {row['corner']}, {'inside' if row['inside'] else 'outside'} the cone)"
 
 
 def summarise(rows, log):
@@ -287,7 +287,7 @@ def summarise(rows, log):
         f"{'lost>2ps':>8} {'unmatched':>9}")
     groups = sorted({(row["mode"], row["check"], row["corner"]) for row in rows}, key=lambda group: (MODES.index(group[0]), group[2] == "FF", group[1]))
     for mode, check, corner in groups:
-        group = [row for row in rows if (row["mode"], row["check"]) == (mode, check)]
+        group = [row for row in rows if (row["mode"], row["check"], row["corner"]) == (mode, check, corner)]
         matched = [row for row in group if row["delta"] is not None]
         log(f"{mode:<6} {check:<13} {corner:<6} {len(matched):8d} {sum(row['inside'] for row in matched):8d} "
             f"{sum(abs(row['delta']) >= MOVE_FS for row in matched):6d} {sum(row['delta'] != 0 for row in matched):8d} "
@@ -307,12 +307,12 @@ def summarise(rows, log):
     unmatched = [row for row in rows if row["delta"] is None]
     for row in unmatched:
         run = "closed" if row["eco"] is None else "ECO'd"
-        log(f"unmatched {row['mode']} {row['check']} endpoint {row['endpoint']}, only in the {run} slice, "
+        log(f"unmatched {row['mode']} {row['check']} endpoint {row['endpoint']} at {row['corner']}, only in the {run} slice, "
             f"{'inside' if row['inside'] else 'outside'} the cone")
     losers = sorted((row for row in matched if not row["inside"] and row["delta"] < -LOSS_LIMIT_FS), key=lambda row: row["delta"])
     log(f"{count(len(losers), 'endpoint')} outside the cone lost more than 2 ps")
     for row in losers[:LISTED]:
-        log(f"  {ps(row['delta'])} ps  {row['mode']} {row['check']}  {row['endpoint']}")
+        log(f"  {ps(row['delta'])} ps  {row['mode']} {row['check']} at {row['corner']}  {row['endpoint']}")
     return losers, [row for row in unmatched if not row["inside"]]
 
 
@@ -356,7 +356,7 @@ def check(args):
         if unmatched:
             failures.append(f"{count(len(unmatched), 'endpoint')} outside the cone in one run only")
 
-        worst_fs = min(row["eco"] for row in rows if row["mode"] == "func" and row["corner"] == "SS" and row["eco"] is not None)
+        worst_fs = min(row["eco"] for row in rows if row["mode"] == "func" and row["check"].endswith("setup") and row["eco"] is not None)
         changed = {entry[0] for entry in cone["changed"]}
         print_path(worst_path(args.eco / "timing" / "func" / "SS" / "setup.rpt", worst_fs), changed, log)
     except CheckError as error:

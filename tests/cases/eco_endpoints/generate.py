@@ -32,7 +32,7 @@ SLACKS = {
         ("output hold", "score_valid", 0.040000, 0.039500),
     ],
 }
-CORNERS = {"max": "SS", "min": "FF"}
+CORNERS = ("SS", "FF")
 
 CONE = f"""# ECO cone of the self-test cases, written by tests/cases/eco_endpoints/generate.py
 changed\tu_score/saturation_score0
@@ -91,26 +91,32 @@ Fanout       Cap      Slew     Delay      Time   Description
 """
 
 
-# Write one sign-off timing table
+# Write one sign-off timing table, both sides at each corner
 # The shift mode takes 0.3 ns more setup slack, so the func mode holds the
-# worst path.
-def table(run, mode, side, change):
+# worst path. FF takes 0.1 ns more setup and SS 5 ps more hold.
+def table(run, mode, corner, change):
     lines = ["sdc\tcreate_clock\t-name\tclk\t-period\t1.000000\tports:clk"]
-    slacks = []
-    for check, endpoint, closed, eco in SLACKS[side]:
-        slack = closed if run == "closed" else eco
-        if slack is None:
-            continue
-        if side == "max" and mode == "shift":
-            slack += 0.3
-        slack = change.get((run, mode, side, endpoint), slack)
-        if slack is None:
-            continue
-        port = "1" if "/" not in endpoint else "0"
-        start = "score_valid_q" if port == "1" else LAUNCH
-        lines.append(f"slack\t{side}\t{check}\t{port}\t{slack:.6f}\t{endpoint}\t{start}")
-        slacks.append(slack)
-    lines.append(f"worst\t{side}\t{min(slacks):.6f}")
+    worst = {}
+    for side in ("max", "min"):
+        for check, endpoint, closed, eco in SLACKS[side]:
+            slack = closed if run == "closed" else eco
+            if slack is None:
+                continue
+            if side == "max" and mode == "shift":
+                slack += 0.3
+            if side == "max" and corner == "FF":
+                slack += 0.1
+            if side == "min" and corner == "SS":
+                slack += 0.005
+            slack = change.get((run, mode, corner, side, endpoint), slack)
+            if slack is None:
+                continue
+            port = "1" if "/" not in endpoint else "0"
+            start = "score_valid_q" if port == "1" else LAUNCH
+            lines.append(f"slack\t{side}\t{check}\t{port}\t{slack:.6f}\t{endpoint}\t{start}")
+            worst[side] = min(worst.get(side, slack), slack)
+    for side, slack in worst.items():
+        lines.append(f"worst\t{side}\t{slack:.6f}")
     lines.append("end")
     return "\n".join(lines) + "\n"
 
@@ -120,11 +126,11 @@ def write_case(name, status, wanted, change=None, drop=(), cut=None):
     shutil.rmtree(case, ignore_errors=True)
     for run in ("closed", "eco"):
         for mode in ("func", "shift"):
-            for side, corner in CORNERS.items():
+            for corner in CORNERS:
                 folder = case / run / "timing" / mode / corner
                 folder.mkdir(parents=True)
-                text = table(run, mode, side, change or {})
-                if cut == (run, mode, side):
+                text = table(run, mode, corner, change or {})
+                if cut == (run, mode, corner):
                     text = text.replace(f"\t{LAUNCH}\n", "\n", 1)
                 (folder / "sta.tsv").write_text(text)
     (case / "eco" / "timing" / "func" / "SS" / "setup.rpt").write_text(REPORT)
@@ -139,9 +145,11 @@ def write_case(name, status, wanted, change=None, drop=(), cut=None):
 # Write the cases
 write_case("good", 0, "PASS, no endpoint outside the cone lost more than 2 ps")
 write_case("loss_3ps", 1, "1 endpoint outside the cone lost more than 2 ps",
-           change={("eco", "func", "max", FIRST): 0.697000})
+           change={("eco", "func", "SS", "max", FIRST): 0.697000})
+write_case("hold_ss_loss", 1, "1 endpoint outside the cone lost more than 2 ps",
+           change={("eco", "func", "SS", "min", FIRST): 0.021900})
 write_case("missing_mode", 1, "eco/timing/shift/SS/sta.tsv is missing", drop=["eco/timing/shift"])
-write_case("bad_slack_line", 1, "cannot parse slack line", cut=("closed", "func", "min"))
+write_case("bad_slack_line", 1, "cannot parse slack line", cut=("closed", "func", "FF"))
 write_case("unmatched_outside", 1, "1 endpoint outside the cone in one run only",
-           change={("eco", "shift", "min", MACRO): None})
+           change={("eco", "shift", "FF", "min", MACRO): None})
 write_case("missing_report", 1, "setup.rpt is missing", drop=["eco/timing/func/SS/setup.rpt"])

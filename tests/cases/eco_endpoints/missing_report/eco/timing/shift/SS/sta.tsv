@@ -5,5 +5,11 @@ slack	max	setup	0	1.205300	u_refstore/write_data_q[5]$_DFF_P_/SE	u_score/ring[10
 slack	max	setup	0	0.933500	u_score/score_data[0]$_DFFE_PP_/D	u_score/ring[102]$_DFFE_PP_/QN
 slack	max	setup	0	1.000832	u_score/ring_over[0]$_DFFE_PP_/D	u_score/ring[102]$_DFFE_PP_/QN
 slack	max	output setup	1	1.049100	score_valid	score_valid_q
+slack	min	hold	0	0.025400	g_lane[0].g_direct.u_lane/acc[3]$_DFF_P_/D	u_score/ring[102]$_DFFE_PP_/QN
+slack	min	hold	0	0.036000	u_refstore/g_macro[1].u_sram/u_ram/addr_in[3]	u_score/ring[102]$_DFFE_PP_/QN
+slack	min	hold	0	0.021500	u_score/score_data[0]$_DFFE_PP_/D	u_score/ring[102]$_DFFE_PP_/QN
+slack	min	hold	0	0.030000	u_score/ring_over[0]$_DFFE_PP_/D	u_score/ring[102]$_DFFE_PP_/QN
+slack	min	output hold	1	0.044500	score_valid	score_valid_q
 worst	max	0.933500
+worst	min	0.021500
 end
