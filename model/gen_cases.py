@@ -338,7 +338,7 @@ def case_gates():
         "one-lag window and then a two-lag window that starts off a word boundary, so the second sweep follows "
         "the first candidate's last CRS pass at once with its references reused. The second command is "
         "presented as the first A window ends, and two out-of-range commands wait while both capture sets are "
-        "held, so the first is taken in the cycle that the first candidate releases its set.",
+        "held, so the first is taken as soon as the last beat of the first result frees its set.",
         [first, second], requests, seed=311,
         checks=[expect(22, first.pci, 433, 0, rank=0), expect(23, second.pci, 701, 1, rank=0)])
 
