@@ -55,8 +55,7 @@
       "+test=reset_fe",
       "+test=reset_cfg",
       "+test=reset_all +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=reset_all +cases=tests/cases/gates +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
-      "+test=ports"
+      "+test=reset_all +cases=tests/cases/gates +seed=4 +verilator+rand+reset+2 +verilator+seed+4"
     ]
   },
   "spec": "doc/specification.rst",

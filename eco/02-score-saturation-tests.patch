@@ -225,9 +225,9 @@ index 4d164cd..72b5a59 100644
  Runs
  ----
  
--The twelve runs below take about 27 s of processor time together on the
+-The eleven runs below take about 27 s of processor time together on the
 -gated RTL, of which ``lag_full`` alone takes 9 s for its 450-lag sweep.
-+The thirteen runs below take about 29 s of processor time together on the
++The twelve runs below take about 29 s of processor time together on the
 +gated RTL, of which ``lag_full`` alone takes 8 s for its 450-lag sweep.
  
  .. list-table::
