@@ -58,3 +58,28 @@ reset term. It moves no port, no cycle count and no function: every output
 of ``ncs_top`` must match, cycle for cycle, the same RTL with every gate held
 open (``make lockstep``). The late ECO's patches in ``eco/`` still apply to
 the gated RTL.
+
+The release after 1.2 changes the frozen RTL of the feed and the top at four
+ports, where the design broke rules of the interface specification. The
+bench's ``errors`` run fails on release 1.2's RTL with these lines, among
+others:
+
+::
+
+    s_axis_tready high at fe_clk edge 4 of a front-end reset
+    cmd_ready high while 2 good commands hold both capture sets
+    3 good commands held, at most two
+    STATUS 0x02, busy 0 while 4 beats of tag 28 wait
+    cmd_ready high while a flagged result waits (1 waiting)
+    confirmed 1 in the identity beat and 0 in the score beat of rank 2 of tag 27
+
+``s_axis_tready`` now closes one ``fe_clk`` edge ahead of the front-end
+reset, from the reset synchronisers' outputs, so no beat is taken at an edge
+at which the registers behind the pin are in reset. A capture set and the
+flagged slot are freed when the last beat of their result is taken at the
+port instead of when the result engine issues it, which frees ``cmd_ready``
+and ``STATUS.busy`` up to four beats later. The sequencer still moves on to
+the other set when the last beat is issued, so no cycle count of the workload
+moves, and it does not start a set whose result is still draining. Each
+rank's ``confirmed`` bit is compared once and given to both of its beats.
+The slice's RTL is unchanged, and the late ECO's patches apply as before.
