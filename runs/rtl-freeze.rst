@@ -79,7 +79,8 @@ at which the registers behind the pin are in reset. A capture set and the
 flagged slot are freed when the last beat of their result is taken at the
 port instead of when the result engine issues it, which frees ``cmd_ready``
 and ``STATUS.busy`` up to four beats later. The sequencer still moves on to
-the other set when the last beat is issued, so no cycle count of the workload
-moves, and it does not start a set whose result is still draining. Each
+the other set when the last beat is issued, so a command's own cycle counts
+do not move (the workload run still reads 1,344 cycles per lag), and it does
+not start a set whose result is still draining. Each
 rank's ``confirmed`` bit is compared once and given to both of its beats.
 The slice's RTL is unchanged, and the late ECO's patches apply as before.
