@@ -66,7 +66,7 @@ each partition pin on a two-stage trunk from the ``clk`` port early by that
 delay. The top then pads its own registers to the partitions' mean register
 arrival.
 
-The table gives the clock latency at SS of the release build ``make-signoff-4`` in
+The table gives the clock latency at SS of the release build ``make-signoff-7`` in
 two forms. The estimate is the one that the clock tree step balances on,
 with the wires estimated from placement. The extracted figure times the
 routed top with the parasitics of its sign-off extraction and the
@@ -86,38 +86,40 @@ prints both columns for a build.
      - Extracted (sign-off SPEF)
    * - ``u_slice0`` to ``u_slice3`` registers, after the slice's ``clk`` pin
      - read from the views
-     - 217.8 ps (3,175 registers, ``ncs_slice_clock.txt`` of the slice's
-       views), 217.5 ps (3,179 registers) in the ECO'd slice
+     - 248.1 ps (3,178 registers, ``ncs_slice_clock.txt`` of the slice's
+       views), 248.3 ps (3,182 registers) in the ECO'd slice
    * - ``u_feed`` registers, after the feed's ``clk`` pin
      - read from the views
-     - 199.2 ps (4,849 registers, ``ncs_feed_clock.txt`` of the feed's views)
+     - 228.8 ps (4,847 registers, ``ncs_feed_clock.txt`` of the feed's views)
    * - ``u_slice0`` and ``u_slice1`` ``clk`` pins, after the ``clk`` port
-     - 142.2 ps
-     - 127.5 ps
+     - 142.5 ps
+     - 125.9 ps
    * - ``u_slice2`` and ``u_slice3`` ``clk`` pins, after the ``clk`` port
-     - 144.7 ps
-     - 120.8 ps
+     - 145.4 ps
+     - 121.1 ps
    * - ``u_feed`` ``clk`` pin, after the ``clk`` port
-     - 151.9 ps
-     - 140.0 ps
+     - 152.9 ps
+     - 142.5 ps
    * - ``u_feed`` ``fe_clk`` pin, after the ``fe_clk`` port
-     - 39.1 ps
-     - 25.5 ps
+     - 39.7 ps
+     - 26.5 ps
    * - the top's own 2,463 registers on ``clk``, after the ``clk`` port
-     - 367.1 ps mean (353.2 to 377.0 ps)
-     - 349.7 ps mean (332.0 to 372.5 ps)
+     - 391.4 ps mean (381.6 to 399.5 ps)
+     - 370.9 ps mean (359.4 to 381.5 ps)
    * - the top's own 137 registers on ``cfg_clk``, after the ``cfg_clk`` port
-     - 75.8 ps mean (75.0 to 76.7 ps)
-     - 72.4 ps mean (71.4 to 73.7 ps)
+     - 82.9 ps mean (81.0 to 84.4 ps)
+     - 78.6 ps mean (75.4 to 81.7 ps)
 
 Added to the partitions' own latency, the extracted figures put the mean
-register arrival at 345.3 ps in ``u_slice0`` and ``u_slice1``, 338.6 ps in
-``u_slice2`` and ``u_slice3`` and 339.2 ps in ``u_feed``. The clock tree
+register arrival at 374.0 ps in ``u_slice0`` and ``u_slice1``, 369.2 ps in
+``u_slice2`` and ``u_slice3`` and 371.3 ps in ``u_feed``. The clock tree
 step's log prints the late arrival at each partition pin (FLW-0843), which
-carries the 5% derate and reads 150.4 ps at ``u_slice0/clk``.
+carries the 5% derate and reads 150.3 ps at ``u_slice0/clk``.
 
-The estimate reads 12 to 24 ps late at the partition pins and 17.4 ps late
-at the top's own registers. At ``u_slice0/clk`` it is 14.7 ps late, and
+The estimate reads 10 to 24 ps late at the partition pins and 20.5 ps late
+at the top's own registers. In release 1.1 (``make-signoff-4``) the error
+was 12 to 24 ps at the pins and 17.4 ps at the registers, and the analysis
+below was made on that build. At ``u_slice0/clk`` it was 14.7 ps late, and
 nearly all of that comes from the two trunk nets ahead of the west and east
 nodes. These wires have few neighbours, so extraction gives them about
 0.10 fF/um against the kit's 0.147 fF/um for M7 and 0.176 fF/um for M6,
@@ -126,11 +128,12 @@ more resistance than estimated, which takes back about 6 ps. A net that ends
 at a partition's ``clk`` pin is estimated with the kit's signal wire values,
 not the trunk's, which adds 6.8 ps at ``u_slice2`` and ``u_slice3``, whose
 branch was routed on M6. The run record ``clock-latency-1`` gives the
-figures net by net, on ``make-signoff-2``, whose top differs from the
-release's only in the order of its nets.
+figures net by net, on ``make-signoff-2``, whose top differs from
+release 1.1's only in the order of its nets.
 
 The estimate at the top's own registers is late by about as much as at the
-partition pins weighted by their registers (17.3 ps), so the balance holds.
+partition pins weighted by their registers (17.3 ps in ``make-signoff-4``),
+so the balance holds.
 Flat timing with extracted parasitics at every level is the check that
 counts (see `Views handed over`_). Still open are whether the extracted
 capacitance of such lone wires is right, why the router left parts of the
@@ -237,10 +240,12 @@ y = 25 + 50j um, and ``VSS`` bumps 25 um further in both directions. The IR
 drop is computed with the sources at the M9 strap points under each pad. The block's own
 static IR drop stays within 3% per rail (2.25% in the top's grid and 0.75%
 inside a partition), with every SRAM taken at 3 mW. Any drop above M9 belongs
-to the chip. At the testbench's workload the block draws 209.2 mW at SS, of
-which 202.7 mW are the partitions and SRAMs. The static drop is 1.42% in the
-top's grid, 0.34% inside a slice and 0.57% inside the feed, 1.99% summed
-over the top and the feed. The SRAM figures rest on the kit's typical-only
+to the chip. At the testbench's workload the block draws 104.9 mW at TT
+with the ECO'd slices, of which 101.6 mW are the partitions and the top's
+SRAM (``make-signoff-7``). Each slice draws 16.2 mW and the feed 33.6 mW,
+and most of that is SRAM clock-pin power, which the clock gates cut when an
+SRAM is idle. The static drop is 0.75% in the top's grid, 0.21% inside a
+slice and 0.33% inside the feed, 1.07% summed over the top and the feed. The SRAM figures rest on the kit's typical-only
 SRAM model and the 3 mW taken for each SRAM, so these power and IR figures
 are estimates.
 
