@@ -16,31 +16,44 @@ The picture is the gated top of `gated-build-2` (`make top-routed-image`).
 
 ## Status
 
-Release 1.2, which gates the clocks of the idle correlator, the SRAMs and the reference
-generator, is in progress and not yet signed off. The gated RTL, its specification
-(`doc/specification.rst`, "Clock gating"), the review findings G1 to G4 and their cases
-(`doc/design_review.rst`), the gate tests (a gate run in the locked bench at every level,
-`make lockstep`) and the flow through the gates have landed. The measurement before the change is
-`runs/power-1.rst` (release 1.1: 209.16 mW at the workload at TT). The first release run of the
-gated design, `make-signoff-6` (`runs/make-signoff-6.rst`), built every level and met the power
-goal: the top draws 104.88 mW at the workload (104.89 mW reassembled with the ECO'd slices),
-against at most 135. It failed `record` at every level, on release 1.1's figures, and clock slew
-at one feed register. `runs/gated-build-2.rst` rebuilds the feed and the top with the fix and
-writes the gated design's figures into `runs/signoff.csv`; there the feed gave SIGNOFF PASS, and
-every check of both tops passed, in two runs of their groups, apart from the RTL-only checks,
-which passed in `make-signoff-6`. Flat timing with the ECO'd slices: func setup +30.4 ps, hold
-+3.9 ps, shift setup +756.8 ps, hold +3.9 ps, with every clock gate's registers timed
-(`gated-build-2`). The single clean `make signoff RELEASE=1` of release 1.2 has not been run yet.
+Release 1.2 is commit `630d609`: the design with its clocks gated (5 clock gates in each slice,
+10 in the feed and 2 at the top, see "Clock gating" in `doc/specification.rst`) and the late ECO
+applied to the gated slice. `make signoff RELEASE=1` ran in one piece from a clean clone of that
+commit (`make-signoff-7`, `runs/release-1.2.rst`): all five configurations gave SIGNOFF PASS (the
+feed, the ECO'd slice and the reassembled top with the release bars), and the project's scripts
+passed 10 of 10 on the frozen design. The top draws 104.85 mW at the workload, 104.85 mW
+reassembled with the ECO'd slices, against a goal of at most 135 mW and 209.16 mW in release 1.1.
 
-| Figure (release 1.2 candidate) | Release 1.1 (`make-signoff-5`) | Gated | Run |
-|---|---|---|---|
-| Power at the workload, TT, top (reassembled) | 209.16 mW | 104.89 mW (goal at most 135) | `make-signoff-6` |
-| Power, ECO'd slice / feed | 32.727 / 66.012 mW | 16.189 / 33.635 mW | `make-signoff-6`; feed `gated-build-2` |
-| Power and energy per workload run, reassembled top, recorded build | 209.16 mW, 64,144.6 nJ | 104.85 mW, 32,156.3 nJ (`workload_ns` 306,678.3 in both) | `gated-build-2` |
-| Setup at SS: slice, feed, top, ECO'd slice | +67.4, +25.2, +125.2, +16.4 ps | +54.8, +28.1, +109.4, +48.6 ps | `make-signoff-6`; feed and top `gated-build-2` |
-| Hold, worst mode and corner: slice, feed, top, ECO'd slice | +6.7, +1.2, +5.9, +6.7 ps | +0.4, +3.9, +7.0, +0.2 ps | as above |
-| Late ECO: cells changed, nets rerouted | 37, 70 | 37 (bound 211), 80 (bound 102) | `make-signoff-6` |
-| Hold buffers on SRAM input pins | 0 on 296, 592 and 74 (`closure-1`) | 0 at every level: slice 0 of 296 SRAM input pins (577 hold buffers in all), feed 0 of 592 (473), top 0 of 74 (99 in `make-signoff-6`) | flow logs, `make-signoff-6` and `gated-build-2` |
+Main has moved on from the release. The RTL of the feed and the top is changed at four ports
+(`runs/rtl-freeze.rst`): `s_axis_tready` closes one `fe_clk` edge ahead of the front-end reset,
+a capture set and the flagged slot are freed when their result's last beat is taken at the port,
+and each rank's `confirmed` bit is compared once. The bench checks these in its `errors` run and
+counts reset quiet edges as the interface specification does. Flat timing and the ECO's endpoint
+check now also compare hold at SS. This RTL has not yet been laid out and signed off: its
+development build (a `make signoff` from a clone of `6d1369d`, which holds the RTL, the flat
+timing and the configuration changes) gave SIGNOFF PASS for the slice and the ECO'd slice, whose
+RTL is unchanged, and every check of the feed but `record`: the feed's setup slack moved from
++28.1 ps to +6.7 ps (at the output `ref_e_data[51]`), more than the 20 ps that `record` allows.
+The top's sign-off had not finished when this was written.
+
+| Figure | Release 1.1 (`make-signoff-5`) | Release 1.2 (`make-signoff-7`) |
+|---|---|---|
+| Power at the workload, TT: top, reassembled top | 209.12, 209.16 mW | 104.85, 104.85 mW (goal at most 135) |
+| Power: slice, ECO'd slice, feed | 32.718, 32.727, 66.012 mW | 16.188, 16.189, 33.635 mW |
+| Energy of one workload run (306,678.3 ns), reassembled top | 64,144.6 nJ | 32,156.3 nJ |
+| Power groups of the reassembled top: clock, sequential, combinational, macros, leakage | 3.181, 3.033, 0.206, 202.739, 0.152 mW | 1.623, 1.446, 0.191, 101.594, 0.154 mW |
+| Setup at SS: slice, feed, top, ECO'd slice | +67.4, +25.2, +125.2, +16.4 ps | +54.8, +28.1, +109.4, +48.6 ps |
+| Hold, worst mode and corner: slice, feed, top, ECO'd slice | +6.7, +1.2, +5.9, +6.7 ps | +0.4, +3.9, +7.0, +0.2 ps |
+| Flat timing, ECO'd slices: func setup, hold at FF; shift setup, hold at FF | +16.4, +1.2; +701.7, +1.2 ps | +30.4, +3.9; +756.8, +3.9 ps |
+| Flat timing, hold at SS, func and shift | not run | +27.4, +27.4 ps (script of `72960a2` on the release's netlists) |
+| Late ECO: cells changed, nets rerouted | 37, 70 | 37 (bound 211), 80 (bound 102) |
+| ECO endpoints outside the cone that lost more than 2 ps | 0 (largest -1.60 ps) | 0 (largest -1.73 ps; hold at SS also compared, largest -0.59 ps) |
+| Hold buffers on SRAM input pins | 0 on 296, 592 and 74 | 0 on 296, 592 and 74 (577, 473 and 99 hold buffers in all) |
+| Placed cells, all levels | 129,621 | 130,007 (4 x 21,170 + 30,017 + 15,310) |
+| Static IR drop: slice, feed, top, top and feed summed | 0.34%, 0.57%, 1.42%, 1.99% | 0.21%, 0.33%, 0.75%, 1.07% |
+
+About 65 mW of the 104.3 mW saved at the top is SRAM clock-pin power, which rests on the kit's
+SRAM Liberty (1.345 pJ on every clock edge at the pin, typical view only).
 
 ### Release 1.1
 
@@ -93,36 +106,42 @@ routed every signal net of the ECO'd slice again. The RTL is frozen at commit `8
 
 What is open:
 
-- Release 1.2 is not signed off. Its clean `make signoff RELEASE=1` has not run: the first one
-  (`make-signoff-6`) ran before the gated design's figures were recorded and before the feed's
-  clock fix. `gated-build-2` recorded them; the next step is one clean release run from the
-  commit that holds them.
+- The port changes on main are not laid out and signed off. The next step is the development
+  build's top, a fix for the feed's output setup at the east reference bus (or a new record of
+  its figures, if the slack holds), and then one clean `make signoff RELEASE=1` from the commit
+  that holds the recorded figures.
+- The bench does not check the recovery bounds that the interface specification states after a
+  reset (`s_axis_tready` within 8 `fe_clk` cycles, `cmd_ready` within 10 `cfg_clk` cycles), nor
+  the 20 ns capture rule around a command's acceptance. Quiet-edge checks end when the reset pin
+  rises, not when the logic behind the port leaves reset. The check that `cmd_ready` rises
+  within four cycles after a freeing beat is skipped for 1 us after a reset or a `CTRL` write,
+  and the threshold change of the `confirmed` check moves only between values that confirm every
+  rank or none.
 - Hold is thin in the gated slice: +0.4 ps at FF in the closed slice and +0.2 ps in the ECO'd
-  slice (`make-signoff-6`), against +6.7 ps in release 1.1. The slice's hold margin (5 ps,
+  slice (`make-signoff-7`), against +6.7 ps in release 1.1. The slice's hold margin (5 ps,
   `doc/budgets.rst`) was derived on release 1.1's tree and has not been measured again on the
   gated one.
 - Weaknesses of the gate tests: dropping the top sweep gate's reset term passes the locked bench
-  and is caught only by `make lockstep`; a feed bank gate's `~rst_n` stuck at 1 survives (power
-  only, `tb/README.rst`); no simulation runs a scan capture cycle through the gates.
+  and is caught only by `make lockstep`; a feed bank gate's `~rst_n` stuck at 1 and the slice
+  lane gate's reset term held at 1 survive (power only, `tb/README.rst`); no simulation runs a
+  scan capture cycle through the gates.
 - Of the 104.3 mW saved at the top, about 65 mW comes from the SRAM clock pins, and rests on the
-  kit's SRAM Liberty, which charges 1.345 pJ on every clock edge at the pin
-  (`runs/power-1.rst`).
+  kit's SRAM Liberty (`runs/power-1.rst`).
 - Flat timing (`scripts/signoff/flat_timing.tcl`) leaves `test_mode` free in shift mode, since
   OpenSTA passes no edge through an ICG whose SE is held at 1; it fails if any gate's registers
   launch no path. Sign-off's own shift timing holds `test_mode` at 1.
 - The top does not repeat from one clone to another: on one thread its clock tree stage repeats
   within a checkout, and in clones whose paths and environments have the same lengths, but the
   repair's buffers and nets take an order that follows the process's memory
-  (`runs/top-repeat-1.rst`). Rebuilding the stage's database from its DEF in name order
-  (`runs/top-repeat-2.rst`) made two clones write the same database from release 1.1's
-  placement. The figures of such runs differ by tenths of a picosecond.
-- The clock tree step's estimate reads 12 to 24 ps late at the partition pins (142.2 ps against
-  127.5 ps extracted at `u_slice0/clk`, release 1.1). `doc/integration.rst` gives the known part
-  of the cause (lone trunk wires extract at about 0.10 fF/um against the kit's 0.147 to 0.176);
-  the lone-wire extraction, the router's layer choice and the error at the top's own registers
-  stay open.
+  (`runs/top-repeat-1.rst`, `runs/top-repeat-2.rst`). The figures of such runs differ by tenths
+  of a picosecond; `make-signoff-7` repeated the recorded top figures.
+- The clock tree step's estimate reads 10 to 24 ps late at the partition pins (142.5 ps against
+  125.9 ps extracted at `u_slice0/clk`, `make-signoff-7`). `doc/integration.rst` gives the known
+  part of the cause (lone trunk wires extract at about 0.10 fF/um against the kit's 0.147 to
+  0.176); the lone-wire extraction, the router's layer choice and the error at the top's own
+  registers stay open.
 - The SRAM figures rest on the kit's typical-only SRAM model, so power, IR and the SRAM paths'
-  timing are estimates. DRC at the top runs on sign-off's sample of its windows.
+  timing are estimates. DRC runs on sign-off's sample of windows at every level.
 
 ## Using the repository
 
@@ -135,7 +154,7 @@ What is open:
 | Constraints by level and mode | `constraints/` |
 | Flow (ORFS underneath) | `Makefile`, `flow/lib` (shared Tcl), `flow/slice`, `flow/feed`, `flow/top` |
 | Sign-off configuration and open items | `signoff/` (`ncs_slice`, `ncs_feed`, `ncs_top` for the frozen design, `ncs_slice_eco` and `ncs_top_eco` for the release), `designs/` |
-| Late ECO | `eco/` (RTL and test patches, the ECO script on the closed slice database), `scripts/eco_endpoints.py` (endpoint slack against the closed slice, `make eco-endpoints`) |
+| Late ECO | `eco/` (RTL and test patches, the ECO script on the closed slice database), `scripts/eco_endpoints.py` (endpoint slack against the closed slice in both modes, setup at SS and hold at SS and FF, `make eco-endpoints`) |
 | Run records and pictures | `runs/` |
 
 The test command is `make test`. It runs the model's unit tests, the sign-off command's lock,
