@@ -23,6 +23,8 @@ the gated design's figures, so ``record`` passed everywhere:
     0 ncs_top SIGNOFF PASS ncs_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
     0 ncs_top_eco SIGNOFF PASS ncs_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
     0 own 10 passed, 0 failed
+    0 own-eco 11 passed, 0 failed
+    verdicts: every configuration gave SIGNOFF PASS and the scripts passed
 
 The feed, the ECO'd slice and the reassembled top ran with the release bars.
 ``lock`` reads N/A in a clone outside the project's workspace, where the
