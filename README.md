@@ -21,7 +21,7 @@ Release 1.2 is commit `630d609`: the design with its clocks gated (5 clock gates
 applied to the gated slice. `make signoff RELEASE=1` ran in one piece from a clean clone of that
 commit (`make-signoff-7`, `runs/release-1.2.rst`): all five configurations gave SIGNOFF PASS (the
 feed, the ECO'd slice and the reassembled top with the release bars), and the project's scripts
-passed 10 of 10 on the frozen design and 11 of 11 on the ECO'd one; `make signoff` exited 0. The top draws 104.85 mW at the workload, 104.85 mW
+passed 10 of 10 on the frozen design and 11 of 11 on the ECO'd one. The top draws 104.85 mW at the workload, 104.85 mW
 reassembled with the ECO'd slices, against a goal of at most 135 mW and 209.16 mW in release 1.1.
 
 Main has moved on from the release. The RTL of the feed and the top is changed at four ports
