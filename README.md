@@ -163,10 +163,9 @@ patched model's unit tests), the comparison of the gated design with the same RT
 clock gate held open (`make lockstep`, described in `tb/README.rst`), the slice through global
 placement with the flow's constraint and supply checks, the early constraint checks at every
 level, the floorplan and scan target checks and the self-test of the ECO endpoint check. CI calls it through `.ci/run`. A clean clone of commit
-`57ee268` (the gated design's flow, scripts and recorded figures), run through `.ci/run` with an
-empty HOME, `CI_CORES=2` and the lowest priority beside the sign-off runs of `gated-build-2` on
-the same machine, passed all 11 steps in 42 minutes; the time on an idle machine was not
-measured.
+`a835373` (release 1.2's record and main's port changes), run through `.ci/run` with an empty
+HOME and `CI_CORES=2` beside a development build on the same machine, passed all 11 steps in
+53 minutes; the time on an idle machine was not measured.
 
 `make signoff RELEASE=1` rebuilds every level from a clean state, applies the ECO, reassembles
 the top, runs sign-off on all five configurations (the final three with the release bars) and
