@@ -5,11 +5,11 @@ ncs_feed,core_area_um2,18811.7
 ncs_feed,die_area_um2,19408.9
 ncs_feed,excepted_endpoints,10866
 ncs_feed,exceptions,18
-ncs_feed,hold_slack_ns,0.003907
+ncs_feed,hold_slack_ns,0.005827
 ncs_feed,max_delays_ns,1.6
 ncs_feed,period_ns,1
 ncs_feed,power_mw,33.6353
-ncs_feed,setup_slack_ns,0.028123
+ncs_feed,setup_slack_ns,0.00669
 ncs_feed,synth_cells,28479
 ncs_feed,timed_endpoints,28613
 ncs_feed,wire_length_um,207349
@@ -47,13 +47,13 @@ ncs_top,bench_cycles_per_lag,1344
 ncs_top,cell_area_um2,2171.66
 ncs_top,core_area_um2,82055.5
 ncs_top,die_area_um2,84756.1
-ncs_top,excepted_endpoints,5518
+ncs_top,excepted_endpoints,5524
 ncs_top,exceptions,22
-ncs_top,hold_slack_ns,0.006988
+ncs_top,hold_slack_ns,0.008466
 ncs_top,max_delays_ns,1
 ncs_top,period_ns,1
 ncs_top,power_mw,104.849
-ncs_top,setup_slack_ns,0.109365
+ncs_top,setup_slack_ns,0.133818
 ncs_top,synth_cells,14358
 ncs_top,timed_endpoints,15269
 ncs_top,wire_length_um,138956
@@ -61,13 +61,13 @@ ncs_top_eco,bench_cycles_per_lag,1344
 ncs_top_eco,cell_area_um2,2171.66
 ncs_top_eco,core_area_um2,82055.5
 ncs_top_eco,die_area_um2,84756.1
-ncs_top_eco,excepted_endpoints,5518
+ncs_top_eco,excepted_endpoints,5524
 ncs_top_eco,exceptions,22
-ncs_top_eco,hold_slack_ns,0.006988
+ncs_top_eco,hold_slack_ns,0.008466
 ncs_top_eco,max_delays_ns,1
 ncs_top_eco,period_ns,1
 ncs_top_eco,power_mw,104.853
-ncs_top_eco,setup_slack_ns,0.109365
+ncs_top_eco,setup_slack_ns,0.133818
 ncs_top_eco,synth_cells,14358
 ncs_top_eco,timed_endpoints,15269
 ncs_top_eco,wire_length_um,138956

@@ -12,7 +12,7 @@ banks and reference generation) and four instances of the correlator slice `ncs_
 
 ![Routed top level](runs/top_routed.png)
 
-The picture is the gated top of `gated-build-2` (`make top-routed-image`).
+The picture is the top of `make-signoff-8`, with the port changes (`make top-routed-image`).
 
 ## Status
 
@@ -29,28 +29,31 @@ Main has moved on from the release. The RTL of the feed and the top is changed a
 a capture set and the flagged slot are freed when their result's last beat is taken at the port,
 and each rank's `confirmed` bit is compared once. The bench checks these in its `errors` run and
 counts reset quiet edges as the interface specification does. Flat timing and the ECO's endpoint
-check now also compare hold at SS. This RTL has not yet been laid out and signed off: its
-development build (a `make signoff` from a clone of `6d1369d`, which holds the RTL, the flat
-timing and the configuration changes) gave SIGNOFF PASS for the slice and the ECO'd slice, whose
-RTL is unchanged, and every check of the feed but `record`: the feed's setup slack moved from
-+28.1 ps to +6.7 ps (at the output `ref_e_data[51]`), more than the 20 ps that `record` allows.
-The top's sign-off had not finished when this was written.
+check also compare hold at SS. This RTL was laid out through every level by `make signoff
+RELEASE=1` from a clean clone of `6cf313e` (`make-signoff-8`, `runs/make-signoff-8.rst`). The
+slice and the ECO'd slice gave SIGNOFF PASS with release 1.2's figures, and the project's scripts
+passed 10 of 10 and 11 of 11. The feed and both tops passed every check but `record` (and
+`levels` at the tops, which reads the feed's verdict): the feed's setup slack fell from +28.1 ps
+to +6.7 ps at the east reference outputs, the top's rose from +109.4 ps to +133.8 ps, and the
+top has six more excepted endpoints (the new registers' scan enable pins). Those figures are now
+recorded in `runs/signoff.csv`. The clean `make signoff RELEASE=1` from the commit that holds
+them has not yet been run, so this RTL is not signed off.
 
-| Figure | Release 1.1 (`make-signoff-5`) | Release 1.2 (`make-signoff-7`) |
-|---|---|---|
-| Power at the workload, TT: top, reassembled top | 209.12, 209.16 mW | 104.85, 104.85 mW (goal at most 135) |
-| Power: slice, ECO'd slice, feed | 32.718, 32.727, 66.012 mW | 16.188, 16.189, 33.635 mW |
-| Energy of one workload run (306,678.3 ns), reassembled top | 64,144.6 nJ | 32,156.3 nJ |
-| Power groups of the reassembled top: clock, sequential, combinational, macros, leakage | 3.181, 3.033, 0.206, 202.739, 0.152 mW | 1.623, 1.446, 0.191, 101.594, 0.154 mW |
-| Setup at SS: slice, feed, top, ECO'd slice | +67.4, +25.2, +125.2, +16.4 ps | +54.8, +28.1, +109.4, +48.6 ps |
-| Hold, worst mode and corner: slice, feed, top, ECO'd slice | +6.7, +1.2, +5.9, +6.7 ps | +0.4, +3.9, +7.0, +0.2 ps |
-| Flat timing, ECO'd slices: func setup, hold at FF; shift setup, hold at FF | +16.4, +1.2; +701.7, +1.2 ps | +30.4, +3.9; +756.8, +3.9 ps |
-| Flat timing, hold at SS, func and shift | not run | +27.4, +27.4 ps (script of `72960a2` on the release's netlists) |
-| Late ECO: cells changed, nets rerouted | 37, 70 | 37 (bound 211), 80 (bound 102) |
-| ECO endpoints outside the cone that lost more than 2 ps | 0 (largest -1.60 ps) | 0 (largest -1.73 ps; hold at SS also compared, largest -0.59 ps) |
-| Hold buffers on SRAM input pins | 0 on 296, 592 and 74 | 0 on 296, 592 and 74 (577, 473 and 99 hold buffers in all) |
-| Placed cells, all levels | 129,621 | 130,007 (4 x 21,170 + 30,017 + 15,310) |
-| Static IR drop: slice, feed, top, top and feed summed | 0.34%, 0.57%, 1.42%, 1.99% | 0.21%, 0.33%, 0.75%, 1.07% |
+| Figure | Release 1.1 (`make-signoff-5`) | Release 1.2 (`make-signoff-7`) | Main, port changes (`make-signoff-8`, not signed off) |
+|---|---|---|---|
+| Power at the workload, TT: top, reassembled top | 209.12, 209.16 mW | 104.85, 104.85 mW (goal at most 135) | 104.87, 104.87 mW |
+| Power: slice, ECO'd slice, feed | 32.718, 32.727, 66.012 mW | 16.188, 16.189, 33.635 mW | 16.188, 16.189, 33.659 mW |
+| Energy of one workload run (306,678.3 ns), reassembled top | 64,144.6 nJ | 32,156.3 nJ | 32,162.3 nJ |
+| Power groups of the reassembled top: clock, sequential, combinational, macros, leakage | 3.181, 3.033, 0.206, 202.739, 0.152 mW | 1.623, 1.446, 0.191, 101.594, 0.154 mW | 1.618, 1.449, 0.189, 101.617, 0.154 mW |
+| Setup at SS: slice, feed, top, ECO'd slice | +67.4, +25.2, +125.2, +16.4 ps | +54.8, +28.1, +109.4, +48.6 ps | +54.8, +6.7, +133.8, +48.6 ps |
+| Hold, worst mode and corner: slice, feed, top, ECO'd slice | +6.7, +1.2, +5.9, +6.7 ps | +0.4, +3.9, +7.0, +0.2 ps | +0.4, +5.8, +8.5, +0.2 ps |
+| Flat timing, ECO'd slices: func setup, hold at FF; shift setup, hold at FF | +16.4, +1.2; +701.7, +1.2 ps | +30.4, +3.9; +756.8, +3.9 ps | +19.3, +6.5; +756.5, +6.5 ps |
+| Flat timing, hold at SS, func and shift | not run | +27.4, +27.4 ps (script of `72960a2` on the release's netlists) | +31.6, +31.6 ps (the run's own flat timing) |
+| Late ECO: cells changed, nets rerouted | 37, 70 | 37 (bound 211), 80 (bound 102) | 37, 80 |
+| ECO endpoints outside the cone that lost more than 2 ps | 0 (largest -1.60 ps) | 0 (largest -1.73 ps; hold at SS also compared, largest -0.59 ps) | 0 (43,317 checks, setup at SS, hold at SS and FF) |
+| Hold buffers on SRAM input pins | 0 on 296, 592 and 74 | 0 on 296, 592 and 74 (577, 473 and 99 hold buffers in all) | 0 on 296, 592 and 74 (577, 422 and 110 in all) |
+| Placed cells, all levels | 129,621 | 130,007 (4 x 21,170 + 30,017 + 15,310) | 130,287 (4 x 21,170 + 30,204 + 15,403) |
+| Static IR drop: slice, feed, top, top and feed summed | 0.34%, 0.57%, 1.42%, 1.99% | 0.21%, 0.33%, 0.75%, 1.07% | 0.21%, 0.33%, 0.76%, 1.08% |
 
 About 65 mW of the 104.3 mW saved at the top is SRAM clock-pin power, which rests on the kit's
 SRAM Liberty (1.345 pJ on every clock edge at the pin, typical view only).
@@ -106,10 +109,11 @@ routed every signal net of the ECO'd slice again. The RTL is frozen at commit `8
 
 What is open:
 
-- The port changes on main are not laid out and signed off. The next step is the development
-  build's top, a fix for the feed's output setup at the east reference bus (or a new record of
-  its figures, if the slack holds), and then one clean `make signoff RELEASE=1` from the commit
-  that holds the recorded figures.
+- The port changes on main are laid out (`make-signoff-8`) but not signed off. The next step is
+  one clean `make signoff RELEASE=1` from the commit that holds their recorded figures. The
+  feed's setup margin at the east reference outputs is +6.7 ps: each output register's `QN`
+  also drives the next scan flop's `SI` (15.7 fF at global route), and buffering that branch
+  was not tried. The clock latency table in `doc/integration.rst` is still release 1.2's.
 - The bench does not check the recovery bounds that the interface specification states after a
   reset (`s_axis_tready` within 8 `fe_clk` cycles, `cmd_ready` within 10 `cfg_clk` cycles), nor
   the 20 ns capture rule around a command's acceptance. Quiet-edge checks end when the reset pin
