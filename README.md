@@ -36,8 +36,9 @@ passed 10 of 10 and 11 of 11. The feed and both tops passed every check but `rec
 `levels` at the tops, which reads the feed's verdict): the feed's setup slack fell from +28.1 ps
 to +6.7 ps at the east reference outputs, the top's rose from +109.4 ps to +133.8 ps, and the
 top has six more excepted endpoints (the new registers' scan enable pins). Those figures are now
-recorded in `runs/signoff.csv`. The clean `make signoff RELEASE=1` from the commit that holds
-them has not yet been run, so this RTL is not signed off.
+recorded in `runs/signoff.csv`, and with them `signoff run --release` on the same build gave
+SIGNOFF PASS for the feed and the reassembled top. The clean `make signoff RELEASE=1` from the
+commit that holds the record has not yet been run, so this RTL is not released.
 
 | Figure | Release 1.1 (`make-signoff-5`) | Release 1.2 (`make-signoff-7`) | Main, port changes (`make-signoff-8`, not signed off) |
 |---|---|---|---|
@@ -109,18 +110,18 @@ routed every signal net of the ECO'd slice again. The RTL is frozen at commit `8
 
 What is open:
 
-- The port changes on main are laid out (`make-signoff-8`) but not signed off. The next step is
+- The port changes on main are laid out (`make-signoff-8`) but not released. The next step is
   one clean `make signoff RELEASE=1` from the commit that holds their recorded figures. The
   feed's setup margin at the east reference outputs is +6.7 ps: each output register's `QN`
   also drives the next scan flop's `SI` (15.7 fF at global route), and buffering that branch
   was not tried. The clock latency table in `doc/integration.rst` is still release 1.2's.
-- The bench does not check the recovery bounds that the interface specification states after a
-  reset (`s_axis_tready` within 8 `fe_clk` cycles, `cmd_ready` within 10 `cfg_clk` cycles), nor
-  the 20 ns capture rule around a command's acceptance. Quiet-edge checks end when the reset pin
-  rises, not when the logic behind the port leaves reset. The check that `cmd_ready` rises
-  within four cycles after a freeing beat is skipped for 1 us after a reset or a `CTRL` write,
-  and the threshold change of the `confirmed` check moves only between values that confirm every
-  rank or none.
+- The bench times the recovery of `s_axis_tready` (by `fe_clk` edge 8) and `cmd_ready` (by
+  `cfg_clk` edge 10) after every reset, and holds both low for the two synchroniser edges after
+  the last reset pin rises, from the ports alone. It does not check the 20 ns capture rule
+  around a command's acceptance, because each case holds the model's result for one pass only.
+  The check that `cmd_ready` rises within four cycles after a freeing beat is skipped for 1 us
+  after a reset or a `CTRL` write, and the threshold change of the `confirmed` check moves only
+  between values that confirm every rank or none.
 - Hold is thin in the gated slice: +0.4 ps at FF in the closed slice and +0.2 ps in the ECO'd
   slice (`make-signoff-7`), against +6.7 ps in release 1.1. The slice's hold margin (5 ps,
   `doc/budgets.rst`) was derived on release 1.1's tree and has not been measured again on the
@@ -128,7 +129,9 @@ What is open:
 - Weaknesses of the gate tests: dropping the top sweep gate's reset term passes the locked bench
   and is caught only by `make lockstep`; a feed bank gate's `~rst_n` stuck at 1 and the slice
   lane gate's reset term held at 1 survive (power only, `tb/README.rst`); no simulation runs a
-  scan capture cycle through the gates.
+  scan capture cycle through the gates. Checks of the gates' enables in reset and when idle
+  would catch all three, but sign-off's `design` check refuses a bench that reaches inside the
+  design, so they are not in the bench.
 - Of the 104.3 mW saved at the top, about 65 mW comes from the SRAM clock pins, and rests on the
   kit's SRAM Liberty (`runs/power-1.rst`).
 - Flat timing (`scripts/signoff/flat_timing.tcl`) leaves `test_mode` free in shift mode, since
