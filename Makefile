@@ -529,7 +529,7 @@ hold-margin:
 
 # Endpoint slack of the ECO'd slice against the closed slice
 # Both folders are sign-off outputs. Outside the ECO's cone no endpoint may
-# lose more than 2 ps of setup (SS) or hold (FF) slack in either mode.
+# lose more than 2 ps of setup (SS) or hold (SS and FF) slack in either mode.
 ENDPOINTS_CLOSED ?= $(SIGNOFF_OUT)/slice_full
 ENDPOINTS_ECO ?= $(SIGNOFF_OUT)/slice_eco
 ENDPOINTS_OUT ?= $(CURDIR)/build/own/eco_endpoints

@@ -312,19 +312,19 @@ routed layout with extracted wires. Each level therefore repairs to a margin
 (``HOLD_SLACK_MARGIN`` in its ``config.mk``) that covers the difference
 between the two.
 
-The margins are taken from the ``make-signoff-1`` build. You can measure
-them again with::
+The margins were taken from the ``make-signoff-1`` build and measured
+again on release 1.3's build, ``make-signoff-9``. You can measure them with::
 
-    make hold-margin HOLD_BUILD=<build> HOLD_TOP_SIGNOFF=top_pass
+    make hold-margin HOLD_BUILD=<build>
 
 This times each routed level at FF the way repair does and puts every hold
 endpoint beside its sign-off slack (``scripts/hold_margin.tcl``). It then
 times the levels flat on the merged parasitics and compares every endpoint
 with the same endpoint in its level's own sign-off. Only the endpoints that
 the estimate puts under 20 ps are counted, since those are the ones that a
-15 ps repair margin has moved.
+repair margin has moved.
 
-.. list-table::
+.. list-table:: Hold estimate against sign-off at FF, ``make-signoff-9``
    :header-rows: 1
 
    * - Level
@@ -332,40 +332,51 @@ the estimate puts under 20 ps are counted, since those are the ones that a
      - Estimate less sign-off, 99% point (ps)
      - Estimate less sign-off, highest (ps)
      - Flat worse than the level alone (ps)
-     - Margin (ps)
+     - Margin in ``config.mk`` (ps)
    * - Slice
-     - 1,613
-     - 1.8
-     - 4.8
+     - 2,589 (172 behind an input)
+     - 6.5
+     - 10.5 behind an input, 3.3 behind a register
      - 0.0
      - 5
    * - Feed
-     - 2,351
-     - 3.2
-     - 6.7
-     - 0.1
-     - 7
+     - 5,325
+     - 2.8
+     - 7.0
+     - 0.0
+     - 11
    * - Top
-     - 1,221
-     - 3.0
-     - 4.9
-     - 5.2
+     - 1,969
+     - 5.5
+     - 8.9
+     - 5.4
      - 11
 
-Each margin is the highest difference between estimate and sign-off,
-rounded up to the next picosecond. The clock gates moved the feed's figure:
-in a development build of the gated design, three registers of the sample
-capture on a slow branch of the tree read 9.2 ps less hold at sign-off than
-at repair (-2.2 ps at a margin of 7), so the feed's margin is now 11. At 11
-the feed's hold is +3.6 ps in ``make-signoff-6`` and +3.9 ps in
-``gated-build-2``. The margins have not been measured again with ``make
-hold-margin`` on a gated build. The top also takes the amount by which
-flat timing reads worse than the top alone, which happens at registers fed
-from a partition pin (5.2 ps at ``u_sequencer/rd_ready_q`` from
-``u_feed/rd_ready``), because the top sees the partitions only through their
-timing views. Inside a partition, flat timing and the partition alone agree
-within 0.1 ps, and no endpoint behind a partition input has less than 20 ps
-of hold in flat timing.
+On ``make-signoff-1`` the highest differences were 4.8, 6.7 and 4.9 ps, and
+each margin was the highest difference rounded up to the next picosecond,
+with the flat difference added at the top (5.2 ps then). The clock gates
+moved the feed's figure first: in a development build of the gated design,
+three registers of the sample capture on a slow branch of the tree read
+9.2 ps less hold at sign-off than at repair, so the feed's margin became 11.
+
+On the gated design the slice's 5 ps no longer covers the endpoints behind
+its inputs. Of the endpoints under 20 ps, the 172 that an input feeds read
+2.2 to 10.5 ps less hold at sign-off than at repair (5.7 ps on average);
+behind a register the difference stays within 3.3 ps. The slice's
+worst sign-off hold is one of them: ``u_input/ref_data_q[62]`` from
+``ref_data[62]`` reads +9.4 ps at repair and +0.4 ps at sign-off. A likely
+cause, not traced: the input delays are taken from the slice's mean
+register arrival, which repair takes from estimated wires and sign-off from
+extracted ones, so an input's hold moves with the difference between the
+two at its own register. At the top the estimate reads at most 8.9 ps above sign-off,
+within its margin of 11, and flat timing reads at most 5.4 ps worse than
+the top alone, at ``u_sequencer/rd_ready_q`` from ``u_feed/rd_ready``
+(the top sees the partitions only through their timing views), which keeps
+19.4 ps of hold in flat timing. Every level meets hold at sign-off and in
+flat timing, so release 1.3 keeps the margins; raising the slice's to 11 ps
+needs another layout. Inside a partition, flat timing and the
+partition alone agree within 0.1 ps behind a register; at six feed inputs
+flat timing reads up to 6.3 ps better than the feed alone.
 
 Shift mode used to give the partition inputs a minimum delay of 0 ps,
 against 15 ps in functional mode, and repair reads only the functional

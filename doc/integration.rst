@@ -66,7 +66,7 @@ each partition pin on a two-stage trunk from the ``clk`` port early by that
 delay. The top then pads its own registers to the partitions' mean register
 arrival.
 
-The table gives the clock latency at SS of the release build ``make-signoff-7`` in
+The table gives the clock latency at SS of the release build ``make-signoff-9`` in
 two forms. The estimate is the one that the clock tree step balances on,
 with the wires estimated from placement. The extracted figure times the
 routed top with the parasitics of its sign-off extraction and the
@@ -90,33 +90,34 @@ prints both columns for a build.
        views), 248.3 ps (3,182 registers) in the ECO'd slice
    * - ``u_feed`` registers, after the feed's ``clk`` pin
      - read from the views
-     - 228.8 ps (4,847 registers, ``ncs_feed_clock.txt`` of the feed's views)
+     - 230.9 ps (4,847 registers, ``ncs_feed_clock.txt`` of the feed's views)
    * - ``u_slice0`` and ``u_slice1`` ``clk`` pins, after the ``clk`` port
-     - 142.5 ps
-     - 125.9 ps
+     - 142.3 ps
+     - 126.0 and 125.9 ps
    * - ``u_slice2`` and ``u_slice3`` ``clk`` pins, after the ``clk`` port
-     - 145.4 ps
-     - 121.1 ps
+     - 145.1 ps
+     - 122.3 and 122.2 ps
    * - ``u_feed`` ``clk`` pin, after the ``clk`` port
-     - 152.9 ps
-     - 142.5 ps
+     - 152.3 ps
+     - 143.9 ps
    * - ``u_feed`` ``fe_clk`` pin, after the ``fe_clk`` port
-     - 39.7 ps
-     - 26.5 ps
-   * - the top's own 2,463 registers on ``clk``, after the ``clk`` port
-     - 391.4 ps mean (381.6 to 399.5 ps)
-     - 370.9 ps mean (359.4 to 381.5 ps)
+     - 40.5 ps
+     - 26.4 ps
+   * - the top's own 2,466 registers on ``clk``, after the ``clk`` port
+     - 388.2 ps mean (377.3 to 401.0 ps)
+     - 372.0 ps mean (358.3 to 385.0 ps)
    * - the top's own 137 registers on ``cfg_clk``, after the ``cfg_clk`` port
-     - 82.9 ps mean (81.0 to 84.4 ps)
-     - 78.6 ps mean (75.4 to 81.7 ps)
+     - 76.0 ps mean (75.1 to 76.9 ps)
+     - 72.8 ps mean (71.5 to 74.4 ps)
 
 Added to the partitions' own latency, the extracted figures put the mean
-register arrival at 374.0 ps in ``u_slice0`` and ``u_slice1``, 369.2 ps in
-``u_slice2`` and ``u_slice3`` and 371.3 ps in ``u_feed``. The clock tree
-step's log prints the late arrival at each partition pin (FLW-0843), which
-carries the 5% derate and reads 150.3 ps at ``u_slice0/clk``.
+register arrival at 374.1 ps in ``u_slice0``, 370.4 ps in ``u_slice2`` and
+374.8 ps in ``u_feed``, against 372.0 ps at the top's own registers. The
+clock tree step's log prints the late arrival at each partition pin
+(FLW-0843), which carries the 5% derate and reads 150.3 ps at
+``u_slice0/clk``.
 
-The estimate reads 10 to 24 ps late at the partition pins and 20.5 ps late
+The estimate reads 8 to 23 ps late at the partition pins and 16.2 ps late
 at the top's own registers. In release 1.1 (``make-signoff-4``) the error
 was 12 to 24 ps at the pins and 17.4 ps at the registers, and the analysis
 below was made on that build. At ``u_slice0/clk`` it was 14.7 ps late, and
@@ -132,8 +133,8 @@ figures net by net, on ``make-signoff-2``, whose top differs from
 release 1.1's only in the order of its nets.
 
 The estimate at the top's own registers is late by about as much as at the
-partition pins weighted by their registers (17.3 ps in ``make-signoff-4``),
-so the balance holds.
+partition pins weighted by their registers (16.5 ps in ``make-signoff-9``,
+against 16.2 ps at the top's registers), so the balance holds.
 Flat timing with extracted parasitics at every level is the check that
 counts (see `Views handed over`_). Still open are whether the extracted
 capacitance of such lone wires is right, why the router left parts of the
@@ -242,10 +243,10 @@ static IR drop stays within 3% per rail (2.25% in the top's grid and 0.75%
 inside a partition), with every SRAM taken at 3 mW. Any drop above M9 belongs
 to the chip. At the testbench's workload the block draws 104.9 mW at TT
 with the ECO'd slices, of which 101.6 mW are the partitions and the top's
-SRAM (``make-signoff-7``). Each slice draws 16.2 mW and the feed 33.6 mW,
+SRAM (``make-signoff-9``). Each slice draws 16.2 mW and the feed 33.7 mW,
 and most of that is SRAM clock-pin power, which the clock gates cut when an
-SRAM is idle. The static drop is 0.75% in the top's grid, 0.21% inside a
-slice and 0.33% inside the feed, 1.07% summed over the top and the feed. The SRAM figures rest on the kit's typical-only
+SRAM is idle. The static drop is 0.76% in the top's grid, 0.21% inside a
+slice and 0.33% inside the feed, 1.08% summed over the top and the feed. The SRAM figures rest on the kit's typical-only
 SRAM model and the 3 mW taken for each SRAM, so these power and IR figures
 are estimates.
 

@@ -59,7 +59,7 @@ of ``ncs_top`` must match, cycle for cycle, the same RTL with every gate held
 open (``make lockstep``). The late ECO's patches in ``eco/`` still apply to
 the gated RTL.
 
-The release after 1.2 changes the frozen RTL of the feed and the top at four
+Release 1.3 changes the frozen RTL of the feed and the top at four
 ports, where the design broke rules of the interface specification. The
 bench's ``errors`` run fails on release 1.2's RTL with these lines, among
 others:

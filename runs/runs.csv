@@ -48,3 +48,4 @@ make-signoff-6,all levels,GDS and sign-off (release 1.2 first candidate; record 
 gated-build-2,feed and top,GDS and sign-off with --record (feed and top rebuilt with the clock fix),28.1 (feed),0,0.2 (ECO'd slice; from make-signoff-6),0,0 (feed; top not run),84756
 make-signoff-7,all levels,GDS and sign-off (release 1.2; SIGNOFF PASS on all five configurations),28.1 (feed),0,0.2 (ECO'd slice),0,0 (sampled windows at every level),84756
 make-signoff-8,all levels,GDS and sign-off (port changes; record failed at the feed and the tops and was renewed),6.7 (feed),0,0.2 (ECO'd slice),0,0 (sampled windows at every level),84756
+make-signoff-9,all levels,GDS and sign-off (release 1.3; SIGNOFF PASS on all five configurations; databases byte-identical to make-signoff-8),6.7 (feed),0,0.2 (ECO'd slice),0,0 (sampled windows at every level),84756
