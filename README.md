@@ -159,8 +159,8 @@ patched model's unit tests), the comparison of the gated design with the same RT
 clock gate held open (`make lockstep`, described in `tb/README.rst`), the slice through global
 placement with the flow's constraint and supply checks, the early constraint checks at every
 level, the floorplan and scan target checks and the self-test of the ECO endpoint check. CI calls it through `.ci/run`. A clean clone of commit
-`7f6d15d` (the record of `make-signoff-8` and the bench's reset recovery checks), run through
-`.ci/run` with an empty HOME and `CI_CORES=6`, passed all 11 steps in 32 minutes.
+`e8056a3` (the release 1.3 record), run through `.ci/run` with an empty HOME and `CI_CORES=8`,
+passed all 11 steps in 17 minutes.
 
 `make signoff RELEASE=1` rebuilds every level from a clean state, applies the ECO, reassembles
 the top, runs sign-off on all five configurations (the final three with the release bars) and
